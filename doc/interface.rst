@@ -133,7 +133,9 @@ A frame whose first byte is not ``0x21`` is forwarded unchanged, one cycle
 later. A frame for the FCG is not forwarded. The node answers it with a
 response frame of 8 bytes on ``ring_out``: byte 0 is ``0xA1``, byte 1 the
 status, bytes 2 and 3 the address, and bytes 4 to 7 the read data (for a
-write, the data written). A frame for the FCG that ends before its eighth byte
+write, the data written). A read with a status other than ``0x00`` answers
+with data 0. When the core is in reset the status is ``0x02``, whatever else is
+wrong with the request. A frame for the FCG that ends before its eighth byte
 is dropped without an answer, and bytes after the eighth are ignored.
 
 .. list-table:: Response status
@@ -254,7 +256,7 @@ Inside the top the configuration master reaches each partition over
 ``cfg_*``. ``cfg_valid`` is a one-cycle request with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata``. The partition answers each request with a
 one-cycle ``cfg_done``, with ``cfg_error`` and ``cfg_rdata`` valid in the same
-cycle. The master sends the next request only after ``cfg_done``. Every
+cycle. ``cfg_rdata`` is 0 for a write and for an error. The master sends the next request only after ``cfg_done``. Every
 partition port except ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is
 registered on both sides of the boundary.
 
@@ -304,8 +306,9 @@ free RAM cycle. After a core reset the RAMs are cleared, which takes 256
 cycles, and such accesses wait until that is done (``STATUS.init_done``).
 
 ``FILTER_HOLD`` bit t holds the Doppler filters of local tap t: while it is 1,
-each filter step of a stream of tap t writes zero states and a zero output.
-Software sets the bit, writes the tap's ten coefficients and clears the bit,
+each filter step of a stream of tap t writes zero states, so the tap's x
+values fall to zero within four updates.
+Software sets the bit, writes the tap's nine coefficients and clears the bit,
 so that a filter never runs with a half-loaded coefficient set.
 
 Where accesses meet
@@ -318,8 +321,10 @@ Where accesses meet
   loads the tap's coefficients after the write. The filter loads a tap's
   coefficients once per update, before its first step of that tap.
 - On every RAM the order of priority is: init, then lane or interpolator
-  reads, then filter reads and writes, then configuration accesses. A
-  configuration access waits at most a few cycles outside the init.
+  reads, then filter reads and writes, then configuration accesses. Outside
+  the init a configuration access is answered within about 15 cycles of
+  ``cfg_valid``, because coefficient accesses can wait behind the filter's
+  coefficient loads.
 - A write of 1 to a sticky ``STATUS`` bit in the same cycle as the event that
   sets it leaves the bit set.
 - Reads of ``FACTOR`` and ``COEF`` return the RAM's contents, so a read after

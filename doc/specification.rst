@@ -137,9 +137,12 @@ states as integers, one step is::
 where ``r16(v) = clamp((v + 128) >> 8, -32768, 32767)`` is the Q1.15 output
 and ``yp`` the previous output. The step writes back ``s1a'``, ``s2a'``,
 ``s1b'``, ``s2b'`` and ``yp'``. While ``FILTER_HOLD`` bit t is 1, a step of
-a stream of tap t writes zeros to all five and still takes its noise sample.
-Saturation keeps a section bounded while software loads coefficients, and
-``FILTER_HOLD`` keeps it at zero until a whole set is loaded.
+a stream of tap t writes zeros to the four states, writes ``yp'`` as usual
+and still takes its noise sample. Keeping ``yp'`` makes the two readings of a
+stepping stream in the Interpolator section equal for a held step too, and the
+stream's x then falls to zero over the next four updates. Saturation keeps a
+section bounded while software loads coefficients, and ``FILTER_HOLD`` keeps it
+at zero until a whole set is loaded.
 
 Interpolator
 ------------
@@ -335,8 +338,9 @@ count about 3 cycles of input register and edge detect, 2 of start across the
 boundary, 816 of lane work, 8 of lane pipeline, 3 across the boundary, 1 in the
 receive FIFO, 4 for the merge of the four partitions' last words, 3 of gain and
 3 in the east channel, so about 843 cycles against a bound of 1024 + 16. The
-first update after reset has no prefilled x bank and takes about 40 cycles
-more. With two lanes it is about 440 cycles against 528.
+first update after reset is no slower, because the interpolator fills the
+first x bank as soon as the RAM init has finished. With two lanes it is about
+440 cycles against 528.
 
 Clocks, resets and scan
 -----------------------
