@@ -1,0 +1,48 @@
+# Fading-coefficient generator: model, benches, flow and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+CI_OUT ?= build/ci
+
+.PHONY: all ci vectors model-test function signoff-early check-floorplan-all clean
+
+all: partition-place top-place
+
+# A stage runs only when the content of its inputs has changed since it last
+# ran, so a fresh checkout with new file dates keeps the databases it has.
+guarded = @if scripts/stage_guard check $@ $^; then echo "$@: inputs unchanged"; touch $@; \
+	else $(1) && scripts/stage_guard write $@ $^; fi
+
+# Model and vectors
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+model-test:
+	$(PYTHON) -m unittest -v model/test_model.py
+
+# Physical flow
+include flow/fcg_partition.mk
+include flow/fcg_top.mk
+
+# Function checks of signoff that need only the sources
+function:
+	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants -j $(THREADS) \
+		--out $(CI_OUT)/signoff/fcg_partition
+	$(SIGNOFF) run signoff/fcg_top.toml --only lock,design,bench,mutants -j $(THREADS) \
+		--out $(CI_OUT)/signoff/fcg_top
+
+# Constraints and taps of both levels before routing
+signoff-early: partition-ci top-synth
+	$(SIGNOFF) run signoff/fcg_partition.toml --early $(PARTITION_BUILD)/3_1_place_gp.odb -j $(THREADS) \
+		--out $(CI_OUT)/signoff/fcg_partition.early
+	$(SIGNOFF) run signoff/fcg_top.toml --early $(TOP_BUILD)/1_synth.v -j $(THREADS) \
+		--out $(CI_OUT)/signoff/fcg_top.early
+
+check-floorplan-all: check-floorplan check-top-floorplan
+
+ci: model-test function partition-ci signoff-early check-floorplan-all
+
+clean:
+	rm -rf $(PARTITION_BUILD) $(TOP_BUILD) $(CI_OUT)

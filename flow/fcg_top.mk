@@ -1,0 +1,84 @@
+# fcg_top: ORFS synthesis, views of the placed partition, then our own floorplan and placement
+
+TOP_BUILD ?= build/fcg_top
+TOP_RTL_DIR ?= rtl
+TOP_SDC ?= constraints/fcg_top_func.sdc
+PARTITION_BUILD ?= build/fcg_partition
+PARTITION_VIEWS ?= $(PARTITION_BUILD)
+
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+# Kit Liberty per corner
+TOP_STDCELL_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_STDCELL_typ := $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TOP_STDCELL_fast := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TOP_SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_SRAM_slow := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_slow_1p08V_125C.lib)
+TOP_SRAM_typ := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_typ_1p20V_25C.lib)
+TOP_SRAM_fast := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_fast_1p32V_m55C.lib)
+
+.PHONY: top-synth partition-views top-floorplan top-place check-top-floorplan
+
+# Partition views
+# Each corner's timing model is written in a session of its own. With several
+# corners loaded, every view gets the slow corner's clock-to-output.
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/fcg_partition.lef \
+	$(foreach corner,slow typ fast,$(PARTITION_VIEWS)/fcg_partition_$(corner).lib)
+
+partition-views: $(PARTITION_VIEW_FILES)
+
+$(PARTITION_VIEWS)/fcg_partition.lef: $(PARTITION_BUILD)/3_place.odb flow/fcg_top/partition_views.tcl
+	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
+		$(TOP_OPENROAD) flow/fcg_top/partition_views.tcl)
+
+$(PARTITION_VIEWS)/fcg_partition_%.lib: $(PARTITION_BUILD)/3_place.odb \
+		flow/fcg_top/partition_views.tcl flow/fcg_top/partition_views.sdc
+	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=$* VIEW_OUT=$(abspath $@) \
+		VIEW_LIBS="$(TOP_STDCELL_$*) $(TOP_SRAM_$*)" \
+		VIEW_SDC=$(abspath flow/fcg_top/partition_views.sdc) PLATFORM_DIR=$(TOP_PLATFORM) \
+		$(TOP_OPENROAD) flow/fcg_top/partition_views.tcl)
+
+# Synthesis
+TOP_ORFS_WORK := $(TOP_BUILD)/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS_WORK)/results/ihp-sg13g2/fcg_top/base
+TOP_ORFS_REPORTS := $(TOP_ORFS_WORK)/reports/ihp-sg13g2/fcg_top/base
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+$(TOP_BUILD)/1_synth.v: $(wildcard $(TOP_RTL_DIR)/*.sv) $(TOP_SDC) flow/fcg_top/config.mk \
+		$(PARTITION_VIEWS)/fcg_partition.lef $(PARTITION_VIEWS)/fcg_partition_typ.lib
+	$(call guarded,$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/fcg_top/config.mk) \
+		WORK_HOME=$(abspath $(TOP_ORFS_WORK)) NUM_CORES=4 \
+		FCG_TOP_RTL_DIR=$(abspath $(TOP_RTL_DIR)) FCG_TOP_SDC=$(abspath $(TOP_SDC)) \
+		FCG_PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+		clean_synth synth && \
+		cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_BUILD)/synth_stat.txt && \
+		cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@)
+
+# Floorplan and placement
+TOP_STAGE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
+	TOP_BUILD=$(abspath $(TOP_BUILD)) \
+	TOP_SDC=$(abspath $(TOP_SDC)) \
+	PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+	LIBS_SLOW="$(TOP_STDCELL_slow) $(abspath $(PARTITION_VIEWS))/fcg_partition_slow.lib" \
+	LIBS_FAST="$(TOP_STDCELL_fast) $(abspath $(PARTITION_VIEWS))/fcg_partition_fast.lib"
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PARTITION_VIEW_FILES) \
+		flow/fcg_top/floorplan.tcl flow/fcg_top/pdn.tcl
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/2_floorplan.log flow/fcg_top/floorplan.tcl)
+
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/fcg_top/place.tcl
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/fcg_top/place.tcl)
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/fcg_top/picture.tcl
+	TOP_BUILD=$(abspath $(TOP_BUILD)) QT_QPA_PLATFORM=offscreen \
+		$(TOP_OPENROAD) flow/fcg_top/picture.tcl
+
+# Floorplan check
+check-top-floorplan: $(TOP_BUILD)/3_place.odb
+	TOP_ODB=$(abspath $<) $(TOP_OPENROAD) scripts/check_top_floorplan.tcl
