@@ -34,7 +34,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 20,
     "plusargs": [

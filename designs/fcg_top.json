@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

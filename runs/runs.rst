@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold, with 5% derates and the specified
+uncertainties. Before the clock tree all clocks are ideal, so these figures
+are estimates of what routing and the tree will leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 9 9 9 9 8 14
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `lanes-choice`_
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 447,248 um2 of cells (LANES = 1)
+   * - `partition-trial-placement`_
+     - partition
+     - placement
+     - 0.000 (worst +0.033)
+     - 0.000
+     - +0.050
+     - not routed
+     - not run
+     - 1,425,955 um2 core, 61% after repair
+   * - `top-trial-placement`_
+     - top
+     - placement
+     - 0.000 (worst +0.490)
+     - 0.000
+     - +0.069
+     - not routed
+     - not run
+     - 2109.60 x 2993.76 um core
+
+.. _lanes-choice: lanes-choice.rst
+.. _partition-trial-placement: partition-trial-placement.rst
+.. _top-trial-placement: top-trial-placement.rst
