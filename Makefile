@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 CI_OUT ?= build/ci
 
 .PHONY: all ci vectors model-test function signoff-early check-floorplan-all clean
@@ -28,13 +29,14 @@ include flow/fcg_top.mk
 
 # Function checks of signoff that need only the sources
 function:
-	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants -j $(THREADS) \
+	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/signoff/fcg_partition
-	$(SIGNOFF) run signoff/fcg_top.toml --only lock,design,bench,mutants -j $(THREADS) \
+	$(SIGNOFF) run signoff/fcg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/signoff/fcg_top
 
 # Constraints and taps of both levels before routing
-signoff-early: partition-ci top-synth
+# The top's early check reads the partition's Liberty views of every corner.
+signoff-early: partition-ci partition-views top-synth
 	$(SIGNOFF) run signoff/fcg_partition.toml --early $(PARTITION_BUILD)/3_1_place_gp.odb -j $(THREADS) \
 		--out $(CI_OUT)/signoff/fcg_partition.early
 	$(SIGNOFF) run signoff/fcg_top.toml --early $(TOP_BUILD)/1_synth.v -j $(THREADS) \

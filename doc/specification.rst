@@ -329,6 +329,32 @@ Reset of one side alone:
 Sizes and margins
 -----------------
 
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is derived from the synthesized netlist at a starting utilization
+of 56%. In the first trial run the partition had 447,248 um2 of standard cells
+and 350,391 um2 of SRAM, so the core needs about 1.42 mm2. Its width is the
+west column, the widest SRAM (784.48 um) and a 20 um halo on each side of it:
+140 + 20 + 784.48 + 20 = 964.5 um, which rounds to 964.80 um on the site
+grid. The height is then 1.42 mm2 / 964.80 um = 1477.98 um on the row grid,
+an aspect ratio of 1.53 (the limits are 1.2 and 1.8). The four SRAMs take
+4 x 118.78 um and their halos 4 x (20 + 30) um, since the pin edge gets 30 um,
+so 675 um of the height. The rest, about 803 um, is shared out between the
+filter, control and correlator bands by their cell area (286, 113 and 400 um
+in that run). The partition's 136 signal pins sit on the west edge between
+y = 680 and 807 um, around mid-height.
+
+Top outline
+~~~~~~~~~~~
+
+The top's core is two partitions and the spine wide, 2 x 964.80 + 180 =
+2109.60 um, and two partitions and the channel high, 2 x 1477.98 + 37.80 =
+2993.76 um. The 37.80 um channels are below the 40 um allotment. The 46 east
+ports sit at the mouth of the channel between ``u_part0`` and ``u_part1`` on
+Metal3 and Metal5, which gives about 90 track slots per layer across the
+mouth.
+
 Latency
 ~~~~~~~
 
