@@ -45,7 +45,9 @@
       "+test=credits",
       "+test=reset",
       "+test=traffic",
-      "+test=collide"
+      "+test=collide",
+      "+test=rounding",
+      "+test=reload"
     ]
   },
   "spec": "doc/specification.rst",

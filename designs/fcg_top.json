@@ -68,7 +68,8 @@
       "+test=overrun",
       "+test=factors",
       "+test=collide",
-      "+test=ring"
+      "+test=ring",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

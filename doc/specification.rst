@@ -274,7 +274,8 @@ Lane pipeline
      - slice ``acc[30:15]`` and output register
 
 With two lanes, lane 0 reads ``u_factor_ram0`` and lane 1 reads
-``u_factor_ram1``. A lane stalls only while the partition's output FIFO is full.
+``u_factor_ram1``. A lane stalls only while the partition's output FIFO is full,
+and in the first update after reset while its first x bank is being filled.
 
 Top structure
 -------------
@@ -364,9 +365,9 @@ count about 3 cycles of input register and edge detect, 2 of start across the
 boundary, 816 of lane work, 8 of lane pipeline, 3 across the boundary, 1 in the
 receive FIFO, 4 for the merge of the four partitions' last words, 3 of gain and
 3 in the east channel, so about 843 cycles against a bound of 1024 + 16. The
-first update after reset is no slower, because the interpolator fills the
-first x bank as soon as the RAM init has finished. With two lanes it is about
-440 cycles against 528.
+first update after reset can take about 40 cycles more when it starts right
+after the RAM init, because the lanes then wait for their first x bank. With
+two lanes it is about 440 cycles against 528.
 
 Clocks, resets and scan
 -----------------------

@@ -1,0 +1,102 @@
+Verification
+============
+
+The reference model (``model/fcg_model.py``) follows the specification's
+arithmetic exactly, and ``model/make_vectors.py`` writes the configuration and
+the expected words of every case to ``tests/cases/``. Both testbenches compare
+the design's words with those vectors bit for bit, and each checks that every
+index appears once per update. The model has its own self-tests
+(``model/test_model.py``), among them a 20 Hz Doppler resonance whose 24-bit
+section-2 feedback stays within 0.22% of a floating-point filter.
+
+Partition testbench
+-------------------
+
+``tb/fcg_partition_tb.sv`` drives the partition's ports as the top would, with
+the top's credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - ten updates at a 1024-cycle period, all four step phases, bit-exact; prints ``lane_products_per_cycle``
+   * - ``overflow``
+     - full-scale factors: wrapped output slice and the sticky overflow bit, write-1-to-clear
+   * - ``hold``
+     - ``FILTER_HOLD`` on one tap while the others run
+   * - ``registers``
+     - ``ID``, ``STATUS``, unmapped addresses, read-back, init timing, overrun
+   * - ``credits``
+     - credits returned late and in bursts
+   * - ``reset``
+     - core reset in mid-update, then an access and a start in the first cycle after it
+   * - ``traffic``
+     - configuration reads during updates
+   * - ``collide``
+     - factor and coefficient writes during an update, each outcome that the Interface document allows
+   * - ``rounding``
+     - filter sums that sit exactly on a rounding tie or one unit below it
+   * - ``reload``
+     - a coefficient write while the filter may be stepping its tap, either whole outcome accepted
+
+Top testbench
+-------------
+
+``tb/fcg_top_tb.sv`` models the board controller on the ring and the
+convolution engine on the coefficient bus, and tests the four partitions in
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - ten updates at a 1024-cycle period with ``coef_ready`` high; prints ``coefficients_per_update``, ``update_period_cycles``, ``lanes`` and ``last_coefficient_cycles``
+   * - ``backpressure``
+     - ``coef_ready`` low for long random stretches, and a pattern that leaves one partition ahead of the others
+   * - ``core_reset``
+     - core reset alone in mid-traffic, in both bridge windows, then an access and an update request in the first cycle after it
+   * - ``ring_reset``
+     - ring reset alone in both windows, including a write that waits behind the RAM init while the next read is sent
+   * - ``overrun``
+     - an update request while busy is ignored for all four partitions and counted
+   * - ``factors``
+     - Cholesky and Kronecker factors
+   * - ``collide``
+     - configuration writes during an update, back-to-back accesses to all four partitions
+   * - ``ring``
+     - forwarding, short frames, unknown commands and addresses, top registers
+   * - ``rounding``
+     - the filter rounding ties through the whole top
+
+Mutants
+-------
+
+signoff draws mutants from the RTL and runs both benches against them in CI.
+With the default draw the partition bench catches 30 of 30 mutants overall and
+17 of 20 in control logic, and the top bench 29 of 30 and 20 of 20. The
+survivors that are left change nothing that the ports can show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no test catches it
+   * - ``fcg_lane.sv`` line 188, ``fetch_valid[0]`` stuck at 1 in the load of ``high_column``
+     - the register is read only in the cycle after a read, when it was loaded anyway
+   * - ``fcg_lane.sv`` line 109, ``fetch_valid`` never reset
+     - one clock edge in reset clears it, and the reset synchronizer always gives two
+   * - ``fcg_interp.sv`` line 86, filter request stuck at 1 in ``ss_read``
+     - it only slows the first update after reset, which has no tighter bound than the latency goal, and still meets it
+   * - ``fcg_interp.sv`` line 71, ``age[0]`` inverted in the hazard branch (top draw)
+     - in that branch no read is issued, so the weight never reaches a valid stage
+
+Not covered yet: the saturation of ``OVERRUN_COUNT`` at 65535, a
+write-1-to-clear in the same cycle as the event that sets the bit, and
+``LANES = 2`` in signoff's bench (it was run by hand, all runs passing).
