@@ -2,7 +2,7 @@ Partition trial placement
 =========================
 
 First placement of ``fcg_partition`` at full size with ``LANES = 1``, from
-``make partition-place`` on the RTL of the first landing. Clocks are ideal and
+``make partition-place`` on a clean clone of commit ce9a96f. Clocks are ideal and
 parasitics come from placement, so the slack is an estimate.
 
 The outline stage sizes the core from the synthesized area at 56%:

@@ -40,7 +40,7 @@ are estimates of what routing and the tree will leave.
    * - `top-trial-placement`_
      - top
      - placement
-     - 0.000 (worst +0.490)
+     - 0.000 (worst +0.681)
      - 0.000
      - +0.069
      - not routed

@@ -14,13 +14,14 @@ The floorplan puts ``u_part0`` and ``u_part1`` east in R0 and ``u_part2`` and
    channels 37.80 um in both columns
 
 The die is 3.0 mm tall, not the 2.8 mm first estimated, because the partition
-came out 1478 um tall. The top's own logic synthesized to 11,462 cells
-(estimate 13,000) and grew to 14,555 after placement, mostly by tie cells on
-the reset pins of flip-flops without a reset. After repair:
+came out 1478 um tall. The top's own logic synthesized to 11,380 cells
+(estimate 13,000) and grew by about 3,000 in placement, mostly by tie cells on
+the reset pins of flip-flops without a reset. After repair, on a clean clone of
+commit ce9a96f:
 
 .. code-block:: text
 
-   timing slow max: worst slack 0.490 ns, total negative slack 0.000 ns
+   timing slow max: worst slack 0.681 ns, total negative slack 0.000 ns
    timing fast min: worst slack 0.069 ns, total negative slack 0.000 ns
 
 The nearest setup path is ``coef_ready`` (3.6 ns input delay) to the output

@@ -28,8 +28,9 @@ to come (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that
-carries this README. Slack before the clock tree uses ideal clocks and
+Figures come from the runs named in the last column. The flow figures were
+made by `make ci` on a clean clone of commit ce9a96f, whose RTL, constraints and
+flow are those of this commit's design. Slack before the clock tree uses ideal clocks and
 placement parasitics, so it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -40,12 +41,12 @@ placement parasitics, so it is an estimate.
 | Lane products per cycle | at least 0.99 | 1.0 | partition bench `+test=workload` |
 | Partition setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.033) | runs/partition-trial-placement.rst |
 | Partition hold, fast corner, placed | 0 | +0.050 ns | runs/partition-trial-placement.rst |
-| Top setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.490) | runs/top-trial-placement.rst |
+| Top setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.681) | runs/top-trial-placement.rst |
 | Top hold, fast corner, placed | 0 | +0.069 ns | runs/top-trial-placement.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (964.80 x 1477.98 um, 55.9%) | runs/partition-trial-placement.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/top-trial-placement.rst |
 | Partition cells (estimate) | about 18,000 | 30,655 after synthesis with LANES = 1 | runs/lanes-choice.rst |
-| Top cells (estimate) | about 13,000 | 11,462 after synthesis | runs/top-trial-placement.rst |
+| Top cells (estimate) | about 13,000 | 11,380 after synthesis | runs/top-trial-placement.rst |
 | Static IR drop per rail | at most 3% (2.0% partition, 1.0% top) | not measured | |
 | Flat timing, budgets in all four contexts | clean | not run | |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
