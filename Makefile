@@ -26,6 +26,7 @@ model-test:
 # Physical flow
 include flow/fcg_partition.mk
 include flow/fcg_top.mk
+include scripts/checks.mk
 
 # Function checks of signoff that need only the sources
 function:
@@ -44,7 +45,7 @@ signoff-early: partition-ci partition-views top-synth
 
 check-floorplan-all: check-floorplan check-top-floorplan
 
-ci: model-test function partition-ci signoff-early check-floorplan-all
+ci: model-test four-state function partition-ci signoff-early check-floorplan-all
 
 clean:
 	rm -rf $(PARTITION_BUILD) $(TOP_BUILD) $(CI_OUT)

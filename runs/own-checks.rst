@@ -1,0 +1,37 @@
+Own checks, first runs
+======================
+
+The project's own checks (``scripts/checks.mk``) were each run once on a good
+input and once on a bad one, to see that they can fail. Only the four-state
+check has run on the final RTL so far; the others ran on placed or scratch
+data, because the stitched and routed netlists did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Check
+     - Good input
+     - Bad input and what it printed
+   * - ``four-state``
+     - RTL of both levels: ``fcg_partition: 430 samples, 0 unknown values``, ``fcg_top: 1030 core and 184 ring samples, 0 unknown values``
+     - reset of ``overrun`` removed in a copy of ``fcg_part_ctrl.sv``: ``FAIL upd_overrun is X or Z at 228.48 ns``; reset of the ring outputs removed in ``fcg_ring_node.sv``: ``FAIL ring_out_frame is X or Z at 19.73 ns``
+   * - ``scan-shift``
+     - scratch stitch of the placed partition: 3619 of 3619 scan flops on the traced chains, chains of 1810 and 1809 intact
+     - one SCD tied low: ``broken: no 1 came out in 10905 cycles``; one SCE tied low: ``the first 1 came out 2440 cycles after it went in``; two partition scan inputs swapped at the top: chains 2 and 3 fail the trace
+   * - ``flat-timing``
+     - placed databases with placement parasitics, ideal clocks: func setup +0.033 ns, func hold +0.052 ns, shift setup +5.910 ns, smallest budget margin +2.630 ns (``u_part1`` reset)
+     - top SDC with the period cut to 3.57 ns: ``FAIL func slow setup: worst slack -3.537 ns, 9891 endpoints failing``
+   * - ``targets``
+     - placed databases: start utilization 55.94%, aspect 1.532, rectangular, both channels 37.80 um
+     - ``u_part0`` moved 10 um north: ``FAIL east column: 47.80 um between u_part1 and u_part0``; without signoff's reports the IR-drop and clock items fail as not measured
+   * - ``check_floorplan``
+     - ``build/fcg_partition/3_place.odb``: all passed
+     - a copy with ``u_ss_ram`` turned to R0: ``FAIL u_ss_ram is R0, planned MX`` and a halo failure
+   * - ``check_top_floorplan``
+     - ``build/fcg_top/3_place.odb``: all passed
+     - a copy with ``u_part2`` in R0: ``u_part2 is R0, expected MY``
+
+The flat-timing check does not yet join a partition's own parasitic stub onto
+the top's net where a net crosses the partition edge (525 drivers), and says so
+in a note.
