@@ -1,10 +1,10 @@
-# fcg_partition: ORFS synthesis, then the project's own floorplan and placement stages
+# fcg_partition: ORFS synthesis, then the project's own stages to the routed database and GDS
 
 PARTITION_FLOW := flow/fcg_partition
 PARTITION_BUILD ?= build/fcg_partition
 PARTITION_RTL ?= rtl
 PARTITION_SDC ?= constraints/fcg_partition_func.sdc
-PARTITION_THREADS ?= 4
+PARTITION_THREADS ?= 8
 
 PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/config.mk) \
@@ -26,12 +26,15 @@ PARTITION_STAGE = mkdir -p $(PARTITION_BUILD)/logs && \
 # Every stage reads the constraints, but only repair depends on them.
 PARTITION_COMMON = $(PARTITION_FLOW)/setup.tcl
 
-.PHONY: partition-synth partition-floorplan partition-place partition-ci partition-check \
-	partition-check-floorplan check-floorplan
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final \
+	partition-ci partition-check partition-check-floorplan check-floorplan
 
 partition-synth: $(PARTITION_BUILD)/1_synth.odb
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/place.png partition-check
+partition-cts: $(PARTITION_BUILD)/4_cts.odb
+partition-route: $(PARTITION_BUILD)/5_3_route.odb
+partition-final: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.png
 
 # Synthesis
 $(PARTITION_BUILD)/1_synth.odb: $(wildcard $(PARTITION_RTL)/fcg_*.sv) $(PARTITION_FLOW)/config.mk $(PARTITION_SDC)
@@ -53,16 +56,73 @@ $(PARTITION_BUILD)/2_floorplan.odb: $(PARTITION_BUILD)/2_3_pdn.odb $(PARTITION_F
 	$(call guarded,$(call PARTITION_STAGE,pins))
 
 # Placement
-$(PARTITION_BUILD)/3_1_place_gp.odb: $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_FLOW)/global_place.tcl $(PARTITION_COMMON)
+$(PARTITION_BUILD)/3_1_place_gp.odb: $(PARTITION_BUILD)/2_floorplan.odb $(PARTITION_BUILD)/1_synth.v \
+		$(PARTITION_FLOW)/global_place.tcl $(PARTITION_COMMON)
 	$(call guarded,$(call PARTITION_STAGE,global_place))
 
-$(PARTITION_BUILD)/3_2_place_dp.odb: $(PARTITION_BUILD)/3_1_place_gp.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_COMMON) \
+# The chain order goes to scan_chains.txt beside the database.
+$(PARTITION_BUILD)/3_2_stitch.odb: $(PARTITION_BUILD)/3_1_place_gp.odb $(PARTITION_FLOW)/stitch.tcl $(PARTITION_COMMON)
+	$(call guarded,$(call PARTITION_STAGE,stitch))
+
+$(PARTITION_BUILD)/scan_chains.txt: $(PARTITION_BUILD)/3_2_stitch.odb
+	@test -f $@
+
+$(PARTITION_BUILD)/3_3_place_dp.odb: $(PARTITION_BUILD)/3_2_stitch.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,detail_place))
 
-$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_2_place_dp.odb $(PARTITION_FLOW)/repair_timing.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_3_place_dp.odb $(PARTITION_FLOW)/repair_timing.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,repair_timing))
+
+# Clock tree
+$(PARTITION_BUILD)/4_1_cts.odb: $(PARTITION_BUILD)/3_place.odb $(PARTITION_FLOW)/cts.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,cts))
+
+$(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/4_1_cts.odb $(PARTITION_FLOW)/cts_repair.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,cts_repair))
+
+# Routing
+$(PARTITION_BUILD)/5_1_grt.odb: $(PARTITION_BUILD)/4_cts.odb $(PARTITION_FLOW)/global_route.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,global_route))
+
+$(PARTITION_BUILD)/5_2_fill.odb: $(PARTITION_BUILD)/5_1_grt.odb $(PARTITION_FLOW)/fill.tcl $(PARTITION_COMMON)
+	$(call guarded,$(call PARTITION_STAGE,fill))
+
+$(PARTITION_BUILD)/5_3_route.odb: $(PARTITION_BUILD)/5_2_fill.odb $(PARTITION_FLOW)/detail_route.tcl $(PARTITION_COMMON)
+	$(call guarded,$(call PARTITION_STAGE,detail_route))
+
+# Final database, DEF, netlist and SPEF
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,final))
+
+$(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef: $(PARTITION_BUILD)/final.odb
+	@test -f $@
+
+# GDS
+# KLayout streams the DEF with the cells' and SRAMs' GDS, as ORFS does. The
+# technology file finds its LEFs relative to the DEF's folder, so it is
+# written there.
+PARTITION_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PARTITION_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PARTITION_GDS_FILES = $(PARTITION_PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(PARTITION_SRAMS),$(PARTITION_PLATFORM)/gds/$(sram).gds)
+PARTITION_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def $(PARTITION_GDS_FILES)
+	$(call guarded,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PARTITION_PLATFORM)/sg13g2.lyt --output $(PARTITION_BUILD)/klayout.lyt \
+		--lef-files $(PARTITION_LEFS) --reference-dir $(PARTITION_BUILD) \
+		--map-files $(PARTITION_PLATFORM)/sg13g2.map && \
+	GDS_ALLOW_EMPTY='$(PARTITION_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=fcg_partition -rd in_def=$(PARTITION_BUILD)/final.def \
+		-rd in_files="$(PARTITION_GDS_FILES)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(PARTITION_BUILD)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(PARTITION_BUILD)/logs/gds.log; exit 1; })
 
 # Layout picture
 PARTITION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -74,15 +134,21 @@ $(PARTITION_BUILD)/place.png: $(PARTITION_BUILD)/3_place.odb $(PARTITION_FLOW)/p
 		-rd database=$(PARTITION_BUILD)/3_place.def -rd lefs="$(PARTITION_LEFS)" \
 		-rd picture=$@ -rd width=480 -rd height=720
 
-# Floorplan and scan targets, on the placed database and on the one that CI places
+$(PARTITION_BUILD)/final.png: $(PARTITION_BUILD)/final.def $(PARTITION_FLOW)/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PARTITION_FLOW)/picture.py \
+		-rd database=$(PARTITION_BUILD)/final.def -rd lefs="$(PARTITION_LEFS)" \
+		-rd picture=$@ -rd width=480 -rd height=720 -rd routes=1
+
+# Floorplan and scan targets, on the placed database and on the one that CI stitches
 PARTITION_CHECK = FLOORPLAN_ODB=$(PARTITION_BUILD)/2_1_outline.odb PLACED_ODB=$(1) \
+	SCAN_ORDER=$(PARTITION_BUILD)/scan_chains.txt \
 	openroad -no_init -no_splash -exit -threads $(PARTITION_THREADS) scripts/check_floorplan.tcl
 
-partition-check: $(PARTITION_BUILD)/3_place.odb scripts/check_floorplan.tcl
+partition-check: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/scan_chains.txt scripts/check_floorplan.tcl
 	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_place.odb)
 
-partition-check-floorplan: $(PARTITION_BUILD)/3_1_place_gp.odb scripts/check_floorplan.tcl
-	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_1_place_gp.odb)
+partition-check-floorplan: $(PARTITION_BUILD)/3_2_stitch.odb $(PARTITION_BUILD)/scan_chains.txt scripts/check_floorplan.tcl
+	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_2_stitch.odb)
 
 check-floorplan: partition-check-floorplan
 

@@ -1,4 +1,4 @@
-# fcg_top: ORFS synthesis, views of the placed partition, then our own floorplan and placement
+# fcg_top: ORFS synthesis, views of the partition, then our own stages to a routed database and GDS
 
 TOP_BUILD ?= build/fcg_top
 TOP_RTL_DIR ?= rtl
@@ -18,7 +18,7 @@ TOP_SRAM_slow := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_sl
 TOP_SRAM_typ := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_typ_1p20V_25C.lib)
 TOP_SRAM_fast := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: top-synth partition-views top-floorplan top-place check-top-floorplan
+.PHONY: top-synth partition-views top-floorplan top-place top-cts top-route top-final check-top-floorplan
 
 # Partition views
 # Each corner's timing model is written in a session of its own. With several
@@ -72,11 +72,60 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PARTITION_VIEW_FILES) \
 
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/place.png
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/fcg_top/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/fcg_top/place.tcl flow/fcg_top/scan.tcl
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/fcg_top/place.tcl)
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/fcg_top/picture.tcl
-	TOP_BUILD=$(abspath $(TOP_BUILD)) QT_QPA_PLATFORM=offscreen \
+	TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_STAGE=place QT_QPA_PLATFORM=offscreen \
+		$(TOP_OPENROAD) flow/fcg_top/picture.tcl
+
+# Clock tree and routing
+# The tree is balanced against the partitions' own latency in their slow view.
+TOP_COMMON = flow/fcg_top/setup.tcl $(TOP_SDC)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/fcg_top/cts.tcl $(TOP_COMMON) $(PARTITION_VIEW_FILES)
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/fcg_top/cts.tcl)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/fcg_top/global_route.tcl $(TOP_COMMON)
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_grt.log flow/fcg_top/global_route.tcl)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/fcg_top/detail_route.tcl $(TOP_COMMON)
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_route.log flow/fcg_top/detail_route.tcl)
+
+# Final database, netlist, GDS and picture
+# The GDS is streamed from the DEF's own folder, because the technology
+# file names its LEFs relative to that folder.
+TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
+TOP_LYT = $(TOP_BUILD)/klayout.lyt
+
+# The kit's SRAM layouts hold these cells empty, as the platform itself allows.
+TOP_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/final.tcl $(TOP_COMMON)
+	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/fcg_top/final.tcl)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+
+$(TOP_LYT): $(TOP_PLATFORM)/sg13g2.lyt $(PARTITION_VIEWS)/fcg_partition.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(PARTITION_VIEWS)/fcg_partition.lef \
+		--reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LYT) $(TOP_PARTITION_GDS)
+	$(call guarded,(cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=fcg_top -rd in_def=final.def \
+		-rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(abspath $(TOP_PARTITION_GDS))" \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=klayout.lyt -rd out_file=final.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > final_gds.log 2>&1) \
+		|| { rm -f $@; tail -n 20 $(TOP_BUILD)/final_gds.log; exit 1; })
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/fcg_top/picture.tcl
+	TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_STAGE=final QT_QPA_PLATFORM=offscreen \
 		$(TOP_OPENROAD) flow/fcg_top/picture.tcl
 
 # Floorplan check

@@ -1,6 +1,6 @@
 # Partition floorplan and scan targets, read from the outline and the placed databases.
 # Usage: FLOORPLAN_ODB=build/fcg_partition/2_1_outline.odb PLACED_ODB=build/fcg_partition/3_place.odb \
-#          openroad -no_init -exit scripts/check_floorplan.tcl
+#          SCAN_ORDER=build/fcg_partition/scan_chains.txt openroad -no_init -exit scripts/check_floorplan.tcl
 
 set failures {}
 proc fail {message} {
@@ -11,9 +11,9 @@ proc pass {message} {
   puts "pass $message"
 }
 
-foreach variable {FLOORPLAN_ODB PLACED_ODB} {
+foreach variable {FLOORPLAN_ODB PLACED_ODB SCAN_ORDER} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
-    error "$variable must name a readable database"
+    error "$variable must name a readable file"
   }
 }
 
@@ -279,6 +279,133 @@ if {$plain > 0 || $scan == 0} {
   fail $message
 } else {
   pass $message
+}
+
+# Ports: the flow adds no signal port
+set outline_ports {}
+foreach bterm [$outline_block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend outline_ports [$bterm getName]
+  }
+}
+set placed_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend placed_ports [$bterm getName]
+  }
+}
+if {[lsort $outline_ports] ne [lsort $placed_ports]} {
+  fail "the ports differ from the synthesized netlist's"
+} else {
+  pass "[llength $placed_ports] signal ports, as synthesized"
+}
+
+# Scan chains: each runs from scan_in[i] to scan_out[i] through the flops
+# that SCAN_ORDER lists, in that order, and every scan flop's enable comes
+# from scan_en. Buffers on the way count as wire.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+# The flop or port behind a pin, through buffers
+proc source_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set from [driver $net]
+    if {$from eq "" || [string match *dbBTerm* $from] || ![is_buffer [$from getInst]]} {
+      return $from
+    }
+    set iterm [buffer_input [$from getInst]]
+  }
+}
+
+set listed {}
+set order [open $::env(SCAN_ORDER)]
+while {[gets $order line] >= 0} {
+  lassign $line chain position name
+  dict lappend listed $chain $name
+}
+close $order
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    dict set scan_flops [string map {\\ ""} [$inst getName]] $inst
+  }
+}
+set stitched {}
+set lengths {}
+foreach chain {0 1} {
+  set traced {}
+  set output [$block findBTerm scan_out\[$chain\]]
+  set at [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? "" : [driver [$output getNet]]}]
+  while {$at ne "" && ![string match *dbBTerm* $at]} {
+    set inst [$at getInst]
+    if {[is_buffer $inst]} {
+      set at [source_of [buffer_input $inst]]
+      continue
+    }
+    if {[[$at getMTerm] getName] ne "Q" || [[$inst getMaster] findMTerm SCD] eq "NULL" || [llength $traced] > [dict size $scan_flops]} {
+      break
+    }
+    lappend traced [string map {\\ ""} [$inst getName]]
+    set at [source_of [$inst findITerm SCD]]
+  }
+  set reached [expr {$at ne "" && [string match *dbBTerm* $at] ? [$at getName] : "no port"}]
+  set traced [lreverse $traced]
+  set message "chain $chain: [llength $traced] flops from $reached to scan_out\[$chain\]"
+  if {$reached ne "scan_in\[$chain\]"} {
+    fail "$message, which is not scan_in\[$chain\]"
+  } elseif {![dict exists $listed $chain] || $traced ne [dict get $listed $chain]} {
+    fail "$message, not in the order of $::env(SCAN_ORDER)"
+  } else {
+    pass $message
+  }
+  lappend lengths [llength $traced]
+  set stitched [concat $stitched $traced]
+}
+set missing [expr {[dict size $scan_flops] - [llength [lsort -unique $stitched]]}]
+if {$missing != 0 || [llength $stitched] != [llength [lsort -unique $stitched]]} {
+  fail "$missing scan flops on no chain, [expr {[llength $stitched] - [llength [lsort -unique $stitched]]}] on two places"
+} elseif {abs([lindex $lengths 0] - [lindex $lengths 1]) > 1} {
+  fail "chains of [join $lengths { and }] flops are not balanced"
+} else {
+  pass "every scan flop on a chain, [join $lengths { and }] flops"
+}
+set enables 0
+dict for {name inst} $scan_flops {
+  set from [source_of [$inst findITerm SCE]]
+  if {$from eq "" || ![string match *dbBTerm* $from] || [$from getName] ne "scan_en"} {
+    incr enables
+  }
+}
+if {$enables > 0} {
+  fail "$enables scan enables not driven from scan_en"
+} else {
+  pass "every scan enable on scan_en"
 }
 
 if {[llength $failures] > 0} {

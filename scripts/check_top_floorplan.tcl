@@ -32,6 +32,57 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Port behind a clock or enable pin, through buffers and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan inputs and ports that a net reaches, through buffers
+proc scan_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $iterm
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+                [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -261,6 +312,71 @@ proc check_all {} {
     $north_count]
   if {$east_count == 0 || $north_count == 0} {
     fail "no east or no north ports found"
+  }
+
+  # Scan chains of the top
+  # Chain 8 holds every clk flop of the top and chain 9 every ring_clk flop,
+  # and neither ends on a synchronizer's first stage.
+  set domain_flops {clk 0 ring_clk 0}
+  set unenabled 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {[dict exists $domain_flops $port]} {
+      dict incr domain_flops $port
+    }
+    if {[clock_port [$inst findITerm SCE]] ne "scan_en"} {
+      incr unenabled
+    }
+  }
+  if {$unenabled} {
+    fail "$unenabled scan flops have no scan_en on their SCE"
+  } else {
+    pass "every scan flop takes scan_en"
+  }
+  foreach {chain port} {8 clk 9 ring_clk} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set sinks [expr {[$scan_in getNet] eq "NULL" ? {} : [scan_sinks [$scan_in getNet]]}]
+    set length 0
+    set last ""
+    set problem ""
+    while {$problem eq ""} {
+      if {[llength $sinks] != 1} {
+        set problem "a link after [expr {$last eq "" ? "scan_in" : [$last getName]}] reaches [llength $sinks] scan inputs"
+        break
+      }
+      set sink [lindex $sinks 0]
+      if {[string match *dbBTerm* $sink]} {
+        if {[$sink getName] ne "scan_out\[$chain\]"} {
+          set problem "it ends at [$sink getName]"
+        }
+        break
+      }
+      set last [$sink getInst]
+      incr length
+      if {[clock_port [$last findITerm CLK]] ne $port} {
+        set problem "[$last getName] is not clocked by $port"
+        break
+      }
+      if {$length > 100000} {
+        set problem "it loops"
+        break
+      }
+      set sinks [scan_sinks [[$last findITerm Q] getNet]]
+    }
+    if {$problem eq "" && $length != [dict get $domain_flops $port]} {
+      set problem "it holds $length of the [dict get $domain_flops $port] $port flops"
+    }
+    if {$problem eq "" && [string match *first_stage* [$last getName]]} {
+      set problem "it ends on the synchronizer stage [$last getName]"
+    }
+    if {$problem ne ""} {
+      fail "chain $chain: $problem"
+    } else {
+      pass "chain $chain runs through all $length $port flops to scan_out\[$chain\]"
+    }
   }
 
   # Routing layers

@@ -28,41 +28,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized: %d standard cells, %.0f um2; SRAMs %.0f um2" $cell_count $cell_area $macro_area]
 
-# Cell area of each band, by the plan's unit that a cell belongs to. The
-# units are instances at the partition's top level; glue there counts to
-# the control band.
-set band_units {
-  filter {fcg_noise fcg_filter fcg_interp}
-  control {fcg_part_ctrl fcg_part_cfg fcg_part_out}
-  correlator {fcg_xbuf fcg_lane}
-}
-set unit_of_instance {}
-set netlist [open $build/1_synth.v]
-set module ""
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^module\s+\\?([^\s(]+)} $line -> module]} {
-    continue
-  }
-  if {$module eq "fcg_partition" && [regexp {^\s+\\?(fcg_[a-z0-9_]+)\S*\s+\\?(\S+)\s+\($} $line -> unit instance]} {
-    dict set unit_of_instance $instance $unit
-  }
-}
-close $netlist
-
+# Cell area of each band. A flop counts at the size of its scan twin, which
+# the scan stage puts in its place.
 set band_area {filter 0.0 control 0.0 correlator 0.0}
-foreach inst [$block getInsts] {
+dict for {inst band} [cell_bands] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set band control
-  set top [lindex [split [string map {\\ ""} [$inst getName]] /] 0]
-  if {[dict exists $unit_of_instance $top]} {
-    set unit [dict get $unit_of_instance $top]
-    dict for {name units} $band_units {
-      if {$unit in $units} {
-        set band $name
-      }
+  if {[$master isSequential]} {
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+    if {$twin ne "NULL"} {
+      set master $twin
     }
   }
   dict set band_area $band [expr {[dict get $band_area $band] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -157,12 +134,23 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_layers
 
 # Bands
-# Each band gets its share of the free height by its cells' area, so that
-# every band fills to about the same density and no unit spills over an
-# SRAM into its neighbour. The control band then lies near mid-height, where
-# the pins are, but not exactly on it.
-set correlator_height [expr {$band_height * [dict get $band_area correlator] / $cell_area}]
-set control_height [expr {$band_height * [dict get $band_area control] / $cell_area}]
+# Each band gets a share of the free area by its cells' area, so that all
+# three fill to the same density. The filter band also has the corner west of
+# the narrower u_fs_ram, and the correlator band the column beside
+# u_factor_ram0. The column beside u_ss_ram and u_factor_ram1 is kept free of
+# cells for the routes between the bands, so it counts for none.
+proc corner_area {inst} {
+  global width halo pin_halo
+  set master [$inst getMaster]
+  return [expr {($width - 2 * $halo - [microns [$master getWidth]]) \
+    * ($halo + [microns [$master getHeight]] + $pin_halo)}]
+}
+set filter_corner [corner_area [dict get $macros u_fs_ram]]
+set correlator_corner [corner_area [dict get $macros u_factor_ram0]]
+set band_cells [tcl::mathop::+ {*}[dict values $band_area]]
+set band_density [expr {$band_cells / ($band_height * $width + $filter_corner + $correlator_corner)}]
+set correlator_height [expr {([dict get $band_area correlator] / $band_density - $correlator_corner) / $width}]
+set control_height [expr {[dict get $band_area control] / $band_density / $width}]
 
 # SRAM positions
 # Strips are east-justified. The stack is built up from the south edge,
@@ -206,7 +194,8 @@ set fs [dict get $placed u_fs_ram]
 set ss [dict get $placed u_ss_ram]
 set f1 [dict get $placed u_factor_ram1]
 set f0 [dict get $placed u_factor_ram0]
-puts [format "bands: filter %.1f um, control %.1f um, correlator %.1f um" \
+puts [format "bands at %.1f%% of their free area: filter %.1f um, control %.1f um, correlator %.1f um" \
+  [expr {100.0 * $band_density}] \
   [expr {[lindex $fs 1] - [lindex $ss 3] - 2 * $pin_halo}] \
   [expr {[lindex $ss 1] - [lindex $f1 3] - 2 * $halo}] \
   [expr {[lindex $f1 1] - [lindex $f0 3] - 2 * $pin_halo}]]

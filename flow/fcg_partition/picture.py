@@ -1,4 +1,5 @@
-# Placed partition as a small PNG: standard cells, SRAMs, halos and outline
+# Partition as a small PNG: standard cells, SRAMs, halos and outline, and
+# with routes=1 the signal and clock wires on Metal2 to Metal5
 
 import pya
 
@@ -8,6 +9,7 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.special_routing_suffix = ".SPECIAL"
 placed = pya.Layout()
 placed.read(database, options)
 top = placed.top_cell()
@@ -16,18 +18,22 @@ top = placed.top_cell()
 picture_layout = pya.Layout()
 picture_layout.dbu = placed.dbu
 picture_top = picture_layout.create_cell(top.name)
+wires = ("Metal2", "Metal3", "Metal4", "Metal5")
 layers = {}
-for name in ("outline", "halo", "cells", "sram"):
+for name in ("outline", "halo", "cells", "sram") + wires:
     layers[name] = picture_layout.layer(pya.LayerInfo(name))
 picture_top.shapes(layers["outline"]).insert(top.bbox())
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
         picture_top.shapes(layers["sram"]).insert(instance.bbox())
-    elif instance.cell.name.startswith("sg13g2_"):
+    elif instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith("sg13g2_fill"):
         picture_top.shapes(layers["cells"]).insert(instance.bbox())
 for index in placed.layer_indexes():
-    if placed.get_info(index).name == "PLACEMENT_BLK":
+    info = placed.get_info(index)
+    if info.name == "PLACEMENT_BLK":
         picture_top.shapes(layers["halo"]).insert(top.shapes(index))
+    elif globals().get("routes") == "1" and info.name in wires and info.datatype == 0:
+        picture_top.shapes(layers[info.name]).insert(top.shapes(index))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -42,6 +48,10 @@ styles = [
     ("halo", 0xf2d2c8, 0),
     ("cells", 0x6f9fd0, 0),
     ("sram", 0x8a7560, 0),
+    ("Metal2", 0x3a9a3a, 0),
+    ("Metal3", 0x2f5fb0, 0),
+    ("Metal4", 0xd08a20, 0),
+    ("Metal5", 0xa03090, 0),
 ]
 for name, color, dither in styles:
     props = pya.LayerPropertiesNode()

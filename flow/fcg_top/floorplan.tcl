@@ -120,6 +120,12 @@ repair_tie_fanout -separation 5 sg13g2_stdcell_typ_1p20V_25C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_typ_1p20V_25C/sg13g2_tiehi/L_HI
 remove_buffers
 
+# Scan flops
+# Every flop becomes its scan twin here, ahead of the power grid, because
+# scan_replace crashes on IHP once the grid exists. The chains are stitched
+# after global placement.
+scan_replace
+
 source [file dirname [info script]]/pdn.tcl
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb

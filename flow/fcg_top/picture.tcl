@@ -1,8 +1,9 @@
-# Picture of the placed top
+# Picture of the top after placement or at the end
 
-read_db $::env(TOP_BUILD)/3_place.odb
+set stage $::env(TOP_STAGE)
+read_db $::env(TOP_BUILD)/[dict get {place 3_place.odb final final.odb} $stage]
 
-set picture $::env(TOP_BUILD)/place.png
+set picture $::env(TOP_BUILD)/$stage.png
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false

@@ -9,16 +9,66 @@ foreach lib $::env(LIBS_SLOW) {
 foreach lib $::env(LIBS_FAST) {
   read_liberty -corner fast $lib
 }
+# scan_en and test_mode stay free, or repair_design would leave their nets,
+# constant under case analysis, unbuffered across every scan flop.
+set ::env(SCAN_FREE) 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Ring side
+# The ring node and the ring side of the bridge are held to the north end of
+# the spine, next to their ports, so that ring_clk stays a short tree there.
+# Without the region the placer pulls them 1 mm south toward the core side.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ring_depth 240.0
+set spine_west 0
+set spine_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+      set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+  }
+}
+set core_top [[$block getCoreArea] yMax]
+set ring_region [odb::dbRegion_create $block ring_side]
+odb::dbBox_create $ring_region $spine_west [expr {$core_top - round($ring_depth * $dbu)}] $spine_east $core_top
+set ring_group [odb::dbGroup_create $ring_region ring_side]
+set ring_cells 0
+set ring_nets [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $ring_nets]} {
+  set ring_nets [lassign $ring_nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $ring_group addInst $inst
+    incr ring_cells
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL"} {
+      lappend ring_nets [$output getNet]
+    }
+  }
+}
+puts "ring side: $ring_cells cells in the north [format %.0f $ring_depth] um of the spine"
+
 # Global placement
-# The ports were placed with the floorplan and stay where they are. Our cells
-# fill about half of the spine and channels, yet a target of 0.6 spread them
-# so far that the receive FIFOs drifted to the spine ends, away from their
-# partitions' pins.
-global_placement -timing_driven -density 0.75
+# The ports were placed with the floorplan and stay where they are. Every
+# vertical wire of the top runs in the 180 um spine. At a target density of
+# 0.75 the placer packed the spine between the partitions' pin bands to 80
+# to 98%, and detailed routing stalled near 4,700 violations, nearly all of
+# them Metal2 shorts and spacing. At 0.68, routability-driven, no 100 um of
+# the spine is fuller than 77% and the receive FIFOs stay beside their pin
+# bands.
+global_placement -timing_driven -routability_driven -density 0.68
+
+source [file dirname [info script]]/scan.tcl
 
 # Electrical repair
 estimate_parasitics -placement
@@ -28,6 +78,9 @@ detailed_placement
 
 # Timing repair
 estimate_parasitics -placement
+# Setup is repaired in operation, with scan_en and test_mode at 0. At the
+# functional period the shift paths from them would otherwise be chased.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,71 @@
+# Timing repair on the routed database, with extracted parasitics
+
+source [file dirname [info script]]/setup.tcl
+set ::env(SCAN_FREE) 1
+set ::clock_tree_built 1
+open_stage 5_3_route.odb
+set block [ord::get_db_block]
+
+# Pinned, so that a rerun gives the same routes
+set_thread_count 8
+
+# Routed parasitics
+# Nets that repair changes lose their extracted values and are estimated
+# from the global route until the next extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/reports
+write_spef $build/reports/5_4_before.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $build/reports/5_4_before.spef
+}
+report_slack
+
+# Every net's pins and their places, to find the nets that repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+repair_setup 0.0
+repair_timing -hold -hold_margin 0.02
+repair_setup 0.0
+detailed_placement
+check_placement -verbose
+
+# The wires of each net whose pins changed or moved are taken out, so that
+# the router draws them again.
+set after [net_pins]
+set rerouted 0
+dict for {name places} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $build/reports/5_4_congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $build/reports/5_4_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_4_antennas.rpt
+check_placement -verbose
+
+write_db $build/5_4_eco.odb

@@ -1,0 +1,78 @@
+# Top antenna cells at the partitions and global routing
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+open_stage 4_cts.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Partition antennas
+# The partition's abstract has no antenna areas, so check_antennas can't see
+# the gates behind its inputs or the lack of a diode behind its outputs. A
+# diode goes beside each partition input and beside each gate that a
+# partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode partition_antenna_$diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+
+set spine_gap [expr {round(6.0 * $dbu)}]
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  set partition [$block findInst $name]
+  set step [expr {[$partition getOrient] eq "MY" ? $spine_gap : -$spine_gap}]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [expr {[$box xCenter] + $step}] [$box yCenter]
+    } else {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lassign [[$sink getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "partition antennas: $diodes diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global routing
+# Metal2 and Metal3 keep half and 40% of their tracks free for pin access in
+# the spine, because the detailed router slows down on a crowded Metal2.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt_initial
+
+# Repair on routed wires
+repair_design
+operating_mode
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+scan_free
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_clocks 5_1_grt
+
+write_db $build/5_1_grt.odb
