@@ -50,4 +50,21 @@ a wider column) and is the first job before clock tree and routing. About
 3,500 tie cells, one per flip-flop without a reset, also take 6% of the cell
 area.
 
-Not run: clock tree, routing, scan stitching, sign-off timing.
+Second run, units kept in their bands
+-------------------------------------
+
+The placement stages now keep each unit in its band, and the clean-clone CI
+run of commit 088e266 placed the partition with:
+
+.. code-block:: text
+
+   setup at slow: worst slack 0.082 ns, WNS 0.000 ns, TNS 0.000 ns
+   hold at fast: worst slack 0.057 ns, WNS 0.000 ns, TNS 0.000 ns
+   Design area 880828 um^2 62% utilization.
+
+In trial runs of this placement with a clock tree, global routing finished
+with and without overflow depending on the band settings, and setup after
+repair ranged from -0.32 ns to +0.05 ns. Detailed routing of the partition
+had not finished when this record was written.
+
+Not run: sign-off timing, and a finished detailed route.

@@ -47,6 +47,35 @@ are estimates of what routing and the tree will leave.
      - not run
      - 2109.60 x 2993.76 um core
 
+   * - `partition-trial-placement`_, banded
+     - partition
+     - placement
+     - 0.000 (worst +0.082)
+     - 0.000
+     - +0.057
+     - not routed
+     - not run
+     - 62% after repair
+   * - `top-trial-placement`_, chains stitched
+     - top
+     - placement
+     - 0.000 (worst +0.245)
+     - 0.000
+     - +0.158
+     - not routed
+     - not run
+     - same core
+   * - `top-trial-route`_
+     - top
+     - detailed route
+     - 0.000 (worst +0.002, global route)
+     - 0.000
+     - +0.024
+     - 0
+     - 0 (router)
+     - same core
+
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
+.. _top-trial-route: top-trial-route.rst

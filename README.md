@@ -14,7 +14,8 @@ merge and the per-tap path gain.
 ![Placed partition](runs/fcg_partition_place.png)
 
 The design is not signed off. It has been synthesized and placed at full size
-at both levels; clock tree, routing, GDS and the whole sign-off run are still
+at both levels, and the top has been routed once on the placed partition's
+views. The partition's routing, the GDS and the whole sign-off run are still
 to come (see Status).
 
 ## Documents
@@ -28,9 +29,9 @@ to come (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The flow figures were
-made by `make ci` on a clean clone of commit ce9a96f, whose RTL, constraints and
-flow are those of this commit's design. Slack before the clock tree uses ideal clocks and
+Figures come from the runs named in the last column. The placement figures
+were made by `make ci` on a clean clone of commit 088e266, whose RTL,
+constraints and flow are those of this commit. Slack before the clock tree uses ideal clocks and
 placement parasitics, so it is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -39,10 +40,10 @@ placement parasitics, so it is an estimate.
 | Update period times LANES | at most 1024 | 1024 x 1 | top bench `+test=workload` |
 | Last coefficient after `update_sync`, minus the period | at most 16 cycles | 841 - 1024 = -183 | top bench `+test=workload` |
 | Lane products per cycle | at least 0.99 | 1.0 | partition bench `+test=workload` |
-| Partition setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.033) | runs/partition-trial-placement.rst |
-| Partition hold, fast corner, placed | 0 | +0.050 ns | runs/partition-trial-placement.rst |
-| Top setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.681) | runs/top-trial-placement.rst |
-| Top hold, fast corner, placed | 0 | +0.069 ns | runs/top-trial-placement.rst |
+| Partition setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.082) | runs/partition-trial-placement.rst |
+| Partition hold, fast corner, placed | 0 | +0.057 ns | runs/partition-trial-placement.rst |
+| Top setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.245) | runs/top-trial-placement.rst |
+| Top hold, fast corner, placed | 0 | +0.158 ns | runs/top-trial-placement.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (964.80 x 1477.98 um, 55.9%) | runs/partition-trial-placement.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/top-trial-placement.rst |
 | Partition cells (estimate) | about 18,000 | 30,655 after synthesis with LANES = 1 | runs/lanes-choice.rst |
@@ -62,10 +63,14 @@ Closed: specification, reference model, RTL of both levels, both benches
 placement of both levels with setup and hold met at placement, floorplan
 checks.
 
-Open, in order: the partition's routability (a trial global route overflows
-over `u_ss_ram`, see runs/partition-trial-placement.rst), scan stitching,
-clock trees, routing, GDS, hand-off views, the whole sign-off run at both
-levels, flat timing, coverage, RTL freeze, and the ECO. Every check that does
+In progress: scan stitching, clock trees and routing at both levels. The top
+routed with 0 router violations on the placed partition's views
+(runs/top-trial-route.rst); the partition's placement now keeps each unit in
+its band, and its routing has not finished yet.
+
+Open, in order: the partition's routing and timing after it, the top's clock
+skew (0.464 ns at the fast corner), GDS, hand-off views, the whole sign-off run
+at both levels, flat timing on routed data, coverage, RTL freeze, and the ECO. Every check that does
 not pass yet stands in signoff/pending with its reason.
 
 ## Running
