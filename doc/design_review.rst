@@ -79,7 +79,7 @@ First review
      - 46 east ports fit the 40 um channel mouth on Metal3 alone with one slot to spare.
      - low
      - Metal3 and Metal5 at the mouth.
-     - Top floorplan check (pin sides and layers), not run yet.
+     - Top floorplan check in CI (``scripts/check_top_floorplan.tcl``): 28 east pins on Metal3 and 18 on Metal5 at the mouth.
 
 Second review
 -------------
