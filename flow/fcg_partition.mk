@@ -33,7 +33,7 @@ partition-synth: $(PARTITION_BUILD)/1_synth.odb
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/place.png partition-check
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
-partition-route: $(PARTITION_BUILD)/5_3_route.odb
+partition-route: $(PARTITION_BUILD)/5_4_eco.odb
 partition-final: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.png
 
 # Synthesis
@@ -94,8 +94,17 @@ $(PARTITION_BUILD)/5_2_fill.odb: $(PARTITION_BUILD)/5_1_grt.odb $(PARTITION_FLOW
 $(PARTITION_BUILD)/5_3_route.odb: $(PARTITION_BUILD)/5_2_fill.odb $(PARTITION_FLOW)/detail_route.tcl $(PARTITION_COMMON)
 	$(call guarded,$(call PARTITION_STAGE,detail_route))
 
+# Parasitics and timing of the routed database, then repair on it
+$(PARTITION_BUILD)/5_3_route.spef: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_FLOW)/extract.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,extract))
+
+$(PARTITION_BUILD)/5_4_eco.odb: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_BUILD)/5_3_route.spef \
+		$(PARTITION_FLOW)/eco.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,eco))
+
 # Final database, DEF, netlist and SPEF
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,final))
 

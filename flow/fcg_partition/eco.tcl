@@ -8,15 +8,13 @@ set block [ord::get_db_block]
 
 # Pinned, so that a rerun gives the same routes
 set_thread_count 8
+file mkdir $build/reports
 
 # Routed parasitics
-# Nets that repair changes lose their extracted values and are estimated
-# from the global route until the next extraction.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/reports
-write_spef $build/reports/5_4_before.spef
+# Only the extracted values are read. With estimated parasitics in the same
+# session, the repair stops on a mixed state (EST-0104).
 foreach scene {slow fast} {
-  read_spef -corner $scene $build/reports/5_4_before.spef
+  read_spef -corner $scene $build/5_3_route.spef
 }
 report_slack
 
@@ -40,7 +38,7 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental
 repair_setup 0.0
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.03
 repair_setup 0.0
 detailed_placement
 check_placement -verbose

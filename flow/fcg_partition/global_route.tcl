@@ -42,8 +42,9 @@ estimate_parasitics -global_routing
 report_slack
 
 # Repair with the routed parasitics. Each round legalizes the changed cells
-# and routes their nets again.
-repair_design
+# and routes their nets again. The margins cover the difference between
+# these parasitics and the extracted ones.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
@@ -55,6 +56,14 @@ repair_setup 0.02
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# The changed nets' new routes are longer than their estimates, so setup
+# gets one more round on them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_setup 0.02
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -103,8 +103,9 @@ set sram_bands {
 # Band of every instance. Cells of a unit take its band and an SRAM the band
 # of its pin edge. The rest (glue at the top level, SRAM wrappers, clock
 # gates and ties) take the band where most of their neighbours are, found in
-# rounds outward from the units. Nets of more than 64 pins (clock, reset,
-# scan enable) cast no vote.
+# rounds outward from the units. Nets from a port, such as test_mode to the
+# clock gates, reach every band and cast no vote, nor do nets of more than
+# 64 pins.
 proc cell_bands {} {
   global build band_units sram_bands
   set block [ord::get_db_block]
@@ -146,7 +147,8 @@ proc cell_bands {} {
       set votes {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64
+            || [llength [$net getBTerms]] > 0} {
           continue
         }
         foreach other [$net getITerms] {

@@ -58,18 +58,41 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
+# Antennas
+# Diodes for the top's own long nets go in on the global routes, ahead of
+# the timing repair, which then sees their load. Each round after detailed
+# routing costs another pass of the router, and this step cuts the nets
+# that fail there from 115 to 68.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_stage 5_1_grt_initial
 
 # Repair on routed wires
-repair_design
+# The margins cover the step to extracted wires. With 0.03 ns, hold on the
+# partitions' outputs was 0.06 ns short after extraction, and nets from a
+# weak gate 800 um along a channel went past the slew limit.
+repair_design -slew_margin 30 -cap_margin 20
 operating_mode
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 scan_free
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# Second setup pass
+# The first pass strings unit buffers into chains of up to 22 in the gain's
+# multipliers, all at one spot. Legalizing spreads them out, and those paths
+# then missed setup by 0.31 ns. This pass sizes and swaps only.
+estimate_parasitics -global_routing
+operating_mode
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+scan_free
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt

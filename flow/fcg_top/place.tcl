@@ -73,7 +73,7 @@ source [file dirname [info script]]/scan.tcl
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Timing repair
