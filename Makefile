@@ -7,7 +7,7 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 CI_OUT ?= build/ci
 
-.PHONY: all ci vectors model-test function signoff-early check-floorplan-all clean
+.PHONY: all ci vectors model-test function signoff-early check-floorplan-all signoff clean
 
 all: partition-place top-place
 
@@ -30,9 +30,9 @@ include scripts/checks.mk
 
 # Function checks of signoff that need only the sources
 function:
-	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/signoff/fcg_partition
-	$(SIGNOFF) run signoff/fcg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/fcg_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/signoff/fcg_top
 
 # Constraints and taps of both levels before routing
@@ -41,11 +41,41 @@ signoff-early: partition-ci partition-views top-synth
 	$(SIGNOFF) run signoff/fcg_partition.toml --early $(PARTITION_BUILD)/3_1_place_gp.odb -j $(THREADS) \
 		--out $(CI_OUT)/signoff/fcg_partition.early
 	$(SIGNOFF) run signoff/fcg_top.toml --early $(TOP_BUILD)/1_synth.v -j $(THREADS) \
-		--out $(CI_OUT)/signoff/fcg_top.early
+		-D views=$(PARTITION_VIEWS) --out $(CI_OUT)/signoff/fcg_top.early
 
 check-floorplan-all: check-floorplan check-top-floorplan
 
-ci: model-test four-state function partition-ci signoff-early check-floorplan-all
+# CI routes nothing, so the top is synthesized and placed on the placed
+# partition's views, in folders of its own.
+CI_TARGETS = model-test four-state function partition-ci signoff-early check-floorplan-all
+
+ci:
+	$(MAKE) --no-print-directory PARTITION_VIEW_SOURCE=placed PARTITION_VIEWS=$(CI_OUT)/partition_views \
+		TOP_BUILD=$(CI_OUT)/fcg_top $(CI_TARGETS)
+
+# Sign-off
+# Both levels are rebuilt to GDS and judged by signoff, the partition first,
+# since the top's levels check reads the partition's whole run. The own
+# scripts follow. With -k every step runs even when one before it failed,
+# and the target still fails at the end.
+SIGNOFF_STEPS = signoff-partition signoff-top four-state scan-shift-partition scan-shift-top flat-timing targets
+
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff: partition-final partition-views top-final
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+signoff-partition:
+	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fcg_partition
+
+signoff-top:
+	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fcg_top
+
+scan-shift-partition:
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=fcg_partition
+
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=fcg_top
 
 clean:
 	rm -rf $(PARTITION_BUILD) $(TOP_BUILD) $(CI_OUT)

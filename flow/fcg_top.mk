@@ -23,21 +23,33 @@ TOP_SRAM_fast := $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM)/lib/$(name)_fa
 # Partition views
 # Each corner's timing model is written in a session of its own. With several
 # corners loaded, every view gets the slow corner's clock-to-output.
+# The views come from the routed partition with its extracted parasitics
+# (PARTITION_VIEW_SOURCE = final), or, in CI, which routes nothing, from the
+# placed one (placed), which has no clock tree and so no insertion delay.
+PARTITION_VIEW_SOURCE ?= final
+PARTITION_VIEW_ODB_final = $(PARTITION_BUILD)/final.odb
+PARTITION_VIEW_ODB_placed = $(PARTITION_BUILD)/3_place.odb
+PARTITION_VIEW_ODB ?= $(PARTITION_VIEW_ODB_$(PARTITION_VIEW_SOURCE))
+PARTITION_VIEW_SPEF ?= $(PARTITION_BUILD)/final.spef
+PARTITION_VIEW_SCRIPT_final = flow/fcg_partition/views.tcl
+PARTITION_VIEW_SCRIPT_placed = flow/fcg_top/partition_views.tcl
+PARTITION_VIEW_SCRIPT = $(PARTITION_VIEW_SCRIPT_$(PARTITION_VIEW_SOURCE))
+PARTITION_VIEW_INPUTS_final = $(PARTITION_VIEW_SPEF)
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/fcg_partition.lef \
 	$(foreach corner,slow typ fast,$(PARTITION_VIEWS)/fcg_partition_$(corner).lib)
 
 partition-views: $(PARTITION_VIEW_FILES)
 
-$(PARTITION_VIEWS)/fcg_partition.lef: $(PARTITION_BUILD)/3_place.odb flow/fcg_top/partition_views.tcl
-	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
-		$(TOP_OPENROAD) flow/fcg_top/partition_views.tcl)
+$(PARTITION_VIEWS)/fcg_partition.lef: $(PARTITION_VIEW_ODB) $(PARTITION_VIEW_SCRIPT)
+	$(call guarded,mkdir -p $(PARTITION_VIEWS) && PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
+		$(TOP_OPENROAD) $(PARTITION_VIEW_SCRIPT))
 
-$(PARTITION_VIEWS)/fcg_partition_%.lib: $(PARTITION_BUILD)/3_place.odb \
-		flow/fcg_top/partition_views.tcl flow/fcg_top/partition_views.sdc
-	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=$* VIEW_OUT=$(abspath $@) \
-		VIEW_LIBS="$(TOP_STDCELL_$*) $(TOP_SRAM_$*)" \
+$(PARTITION_VIEWS)/fcg_partition_%.lib: $(PARTITION_VIEW_ODB) $(PARTITION_VIEW_INPUTS_$(PARTITION_VIEW_SOURCE)) \
+		$(PARTITION_VIEW_SCRIPT) flow/fcg_top/partition_views.sdc
+	$(call guarded,mkdir -p $(PARTITION_VIEWS) && PARTITION_ODB=$(abspath $<) VIEW=$* VIEW_OUT=$(abspath $@) \
+		VIEW_LIBS="$(TOP_STDCELL_$*) $(TOP_SRAM_$*)" VIEW_SPEF=$(abspath $(PARTITION_VIEW_SPEF)) \
 		VIEW_SDC=$(abspath flow/fcg_top/partition_views.sdc) PLATFORM_DIR=$(TOP_PLATFORM) \
-		$(TOP_OPENROAD) flow/fcg_top/partition_views.tcl)
+		$(TOP_OPENROAD) $(PARTITION_VIEW_SCRIPT))
 
 # Synthesis
 TOP_ORFS_WORK := $(TOP_BUILD)/orfs

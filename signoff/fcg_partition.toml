@@ -1,10 +1,13 @@
 include = "signoff/fcg_partition.limits.toml"
 design = "designs/fcg_partition.json"
 
+[vars]
+build = "build/fcg_partition"
+
 [files]
-synth = "build/fcg_partition/1_synth.v"
-odb = "build/fcg_partition/final.odb"
-gds = "build/fcg_partition/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

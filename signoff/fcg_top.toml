@@ -2,10 +2,17 @@ include = "signoff/fcg_top.limits.toml"
 design = "designs/fcg_top.json"
 patience = 2
 
+# Build folders. CI, which routes nothing, points views at the placed
+# partition's views.
+[vars]
+build = "build/fcg_top"
+partition = "build/fcg_partition"
+views = "build/fcg_partition"
+
 [files]
-synth = "build/fcg_top/1_synth.v"
-odb = "build/fcg_top/final.odb"
-gds = "build/fcg_top/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +32,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Hardened partition
 [[macro]]
 name = "fcg_partition"
-lef = "build/fcg_partition/fcg_partition.lef"
-gds = "build/fcg_partition/final.gds"
-lib = { slow = "build/fcg_partition/fcg_partition_slow.lib", typical = "build/fcg_partition/fcg_partition_typ.lib", fast = "build/fcg_partition/fcg_partition_fast.lib" }
+lef = "$views/fcg_partition.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$views/fcg_partition_slow.lib", typical = "$views/fcg_partition_typ.lib", fast = "$views/fcg_partition_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -13,9 +13,7 @@ file mkdir $build/reports
 # Routed parasitics
 # Only the extracted values are read. With estimated parasitics in the same
 # session, the repair stops on a mixed state (EST-0104).
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/5_3_route.spef
-}
+read_routed_parasitics $build/5_3_route.spef
 report_slack
 
 # Every net's pins and their places, to find the nets that repair touches
@@ -35,11 +33,15 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# Repair
+# Slew and capacitance get a margin for the wires that the router draws
+# again, and setup one for the detours of the rerouted nets.
 remove_fillers
 global_route -start_incremental
-repair_setup 0.0
+repair_design -slew_margin 10 -cap_margin 10
+repair_setup 0.03
 repair_timing -hold -hold_margin 0.03
-repair_setup 0.0
+repair_setup 0.03
 detailed_placement
 check_placement -verbose
 

@@ -10,9 +10,7 @@ open_stage 5_3_route.odb
 # from their own.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_route.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/5_3_route.spef
-}
+read_routed_parasitics $build/5_3_route.spef
 
 report_clock_tree
 report_slack

@@ -25,9 +25,7 @@ write_verilog -remove_cells $fillers $build/final.v
 # so it comes after the files above.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/final.spef
-}
+read_routed_parasitics $build/final.spef
 
 report_clock_tree
 report_slack

@@ -23,9 +23,10 @@ proc open_stage {database} {
       }
     }
   }
-  # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which
-  # no net meets and which stops repair_design (RSZ-0169). The stages read a
-  # copy of those views without it.
+  # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a
+  # library whose unit is the pF, which no net meets and which stops
+  # repair_design (RSZ-0169). The value is meant in farads, and sign-off
+  # holds the pins to 64 fF, so the stages read a copy with 0.064 pF.
   file mkdir $build/lib
   define_corners {*}[dict keys $corner_voltage]
   dict for {corner voltage} $corner_voltage {
@@ -41,7 +42,10 @@ proc open_stage {database} {
         close $source
         set file $build/lib/[file tail $file]
         set copy [open $file.[pid] w]
-        puts -nonewline $copy [regsub -all -line {^\s*max_capacitance\s*:\s*"6.4e-14"\s*;\s*$} $text ""]
+        if {[regsub -all -line {^(\s*max_capacitance\s*:\s*)"6.4e-14"(\s*;\s*)$} $text {\1"0.064"\2} text] == 0} {
+          error "$file has no A_DOUT max_capacitance of 6.4e-14"
+        }
+        puts -nonewline $copy $text
         close $copy
         file rename -force $file.[pid] $file
       }
@@ -173,6 +177,26 @@ proc cell_bands {} {
     }
   }
   return $bands
+}
+
+# Extracted parasitics of a routed database, one SPEF per corner. The kit's
+# extraction rules are nominal, and the sign-off corners take their
+# capacitance times 1.12 at slow and 0.88 at fast, so each corner's copy
+# carries that factor in its capacitance unit.
+proc read_routed_parasitics {spef} {
+  foreach {scene factor} {slow 1.12 fast 0.88} {
+    set source [open $spef]
+    set text [read $source]
+    close $source
+    set scaled [file rootname $spef]_$scene.spef
+    set copy [open $scaled w]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] != 1} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    puts -nonewline $copy $text
+    close $copy
+    read_spef -corner $scene $scaled
+  }
 }
 
 # From the stitched chains on, the stages read the constraints with scan_en

@@ -82,7 +82,8 @@ to a folder outside the checkout if the databases should outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, signoff's lock, design, bench and mutant checks at both levels, the partition through global placement with its gate, both early checks and both floorplan checks |
+| `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views) and both floorplan checks |
+| `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing and target scripts |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make partition-place` | partition synthesis, floorplan and placement |
 | `make top-place` | partition views, top synthesis, floorplan and placement |
