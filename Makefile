@@ -65,11 +65,24 @@ SIGNOFF_STEPS = signoff-partition signoff-top four-state scan-shift-partition sc
 signoff: partition-final partition-views top-final
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
-signoff-partition:
-	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fcg_partition
+# The partition's IR drop is judged with the feeds that the top's grid gives
+# it. The south placements get the fewest TopMetal2 vias, 551 a net.
+signoff/fcg_partition.feeds.toml: $(TOP_BUILD)/final.odb scripts/partition_feeds.tcl
+	TOP_ODB=$< PARTITION_INSTANCE=u_part1 FEEDS_OUT=$@ \
+		openroad -no_init -no_splash -exit scripts/partition_feeds.tcl
 
-signoff-top:
-	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fcg_top
+# SIGNOFF_RECORD=--record renews the levels' rows in runs/signoff.csv after
+# a change that moves their figures.
+SIGNOFF_RECORD ?=
+
+signoff-partition: signoff/fcg_partition.feeds.toml
+	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_partition
+
+signoff/fcg_top.feeds.toml: $(TOP_BUILD)/final.odb scripts/top_feeds.tcl
+	TOP_ODB=$< FEEDS_OUT=$@ openroad -no_init -no_splash -exit scripts/top_feeds.tcl
+
+signoff-top: signoff/fcg_top.feeds.toml
+	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_top
 
 scan-shift-partition:
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=fcg_partition

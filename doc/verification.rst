@@ -97,6 +97,33 @@ survivors that are left change nothing that the ports can show:
    * - ``fcg_interp.sv`` line 71, ``age[0]`` inverted in the hazard branch (top draw)
      - in that branch no read is issued, so the weight never reaches a valid stage
 
+Coverage
+--------
+
+signoff measures line and branch coverage over all runs of each bench, and CI
+holds both to 90%. In the run of commit d3e0c8a the partition bench reached
+every one of its 697 lines and 282 branches. The top bench, which runs the
+partitions in place, reached 1013 of 1019 lines (99.4%) and 405 of 410
+branches (98.8%). The partition bench reaches all that it leaves inside the
+partition, since it covers every partition line and branch. The test-mode arm
+of the top's reset synchronizer is reached by no bench, only by the scan shift
+simulation on the netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Branch not reached by the top bench
+     - Reached by
+   * - ``fcg_filter.sv`` line 554, write data of a held tap
+     - partition bench
+   * - ``fcg_part_cfg.sv`` line 174, clearing a lane's overflow flag
+     - partition bench
+   * - ``fcg_part_ctrl.sv`` lines 76 and 78, a start while busy, and the overrun clear
+     - partition bench
+   * - ``fcg_reset_sync.sv`` line 23, ``test_mode`` high
+     - the scan shift simulation, on the netlists
+
 Not covered yet: the saturation of ``OVERRUN_COUNT`` at 65535, a
 write-1-to-clear in the same cycle as the event that sets the bit, and
 ``LANES = 2`` in signoff's bench (it was run by hand, all runs passing).

@@ -15,13 +15,15 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PARTITION_ORFS_RESULTS = $(PARTITION_BUILD)/orfs/results/ihp-sg13g2/fcg_partition/base
 
 # Each stage reads the database of the one before and writes its own, with a log beside it.
+# A stage that runs more than once takes its databases from the environment
+# ($(3)) and writes a log of its own ($(2)).
 PARTITION_STAGE = mkdir -p $(PARTITION_BUILD)/logs && \
 	PARTITION_BUILD=$(abspath $(PARTITION_BUILD)) \
 	PARTITION_SDC=$(abspath $(PARTITION_SDC)) \
-	PARTITION_THREADS=$(PARTITION_THREADS) \
+	PARTITION_THREADS=$(PARTITION_THREADS) $(3) \
 	openroad -no_init -no_splash -exit -threads $(PARTITION_THREADS) \
-	$(PARTITION_FLOW)/$(1).tcl > $(PARTITION_BUILD)/logs/$(1).log 2>&1 \
-	|| { tail -n 40 $(PARTITION_BUILD)/logs/$(1).log; exit 1; }
+	$(PARTITION_FLOW)/$(1).tcl > $(PARTITION_BUILD)/logs/$(or $(2),$(1)).log 2>&1 \
+	|| { tail -n 40 $(PARTITION_BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 
 # Every stage reads the constraints, but only repair depends on them.
 PARTITION_COMMON = $(PARTITION_FLOW)/setup.tcl
@@ -33,7 +35,7 @@ partition-synth: $(PARTITION_BUILD)/1_synth.odb
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/place.png partition-check
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
-partition-route: $(PARTITION_BUILD)/5_4_eco.odb
+partition-route: $(PARTITION_BUILD)/5_5_eco.odb
 partition-final: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.png
 
 # Synthesis
@@ -95,16 +97,26 @@ $(PARTITION_BUILD)/5_3_route.odb: $(PARTITION_BUILD)/5_2_fill.odb $(PARTITION_FL
 	$(call guarded,$(call PARTITION_STAGE,detail_route))
 
 # Parasitics and timing of the routed database, then repair on it
+# Two rounds: the nets that the first round routes again come out longer than
+# their estimates, and the second round repairs what that costs.
 $(PARTITION_BUILD)/5_3_route.spef: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_FLOW)/extract.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
-	$(call guarded,$(call PARTITION_STAGE,extract))
+	$(call guarded,$(call PARTITION_STAGE,extract,extract,ROUTED_STAGE=5_3_route))
 
 $(PARTITION_BUILD)/5_4_eco.odb: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_BUILD)/5_3_route.spef \
 		$(PARTITION_FLOW)/eco.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
-	$(call guarded,$(call PARTITION_STAGE,eco))
+	$(call guarded,$(call PARTITION_STAGE,eco,eco,ROUTED_STAGE=5_3_route ECO_STAGE=5_4_eco))
+
+$(PARTITION_BUILD)/5_4_eco.spef: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_FLOW)/extract.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,extract,extract_2,ROUTED_STAGE=5_4_eco))
+
+$(PARTITION_BUILD)/5_5_eco.odb: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_BUILD)/5_4_eco.spef \
+		$(PARTITION_FLOW)/eco.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,eco,eco_2,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_eco))
 
 # Final database, DEF, netlist and SPEF
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_5_eco.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,final))
 

@@ -1,4 +1,4 @@
-include = "signoff/fcg_partition.limits.toml"
+include = ["signoff/fcg_partition.limits.toml", "signoff/fcg_partition.feeds.toml"]
 design = "designs/fcg_partition.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = "signoff/fcg_top.limits.toml"
+include = ["signoff/fcg_top.limits.toml", "signoff/fcg_top.feeds.toml"]
 design = "designs/fcg_top.json"
 patience = 2
 
@@ -56,7 +56,7 @@ reason = "acknowledge level from the core side, taken by fcg_sync on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*bridge*request_hold", "*bridge*command_write", "*answer_addr"]
+from = ["*bridge*request_hold", "*answer_addr"]
 reason = "held request words, sampled through a clock gate that the synchronized req opens (synthesis names some of the holding flops by the nets they drive)"
 
 [[crossing]]

@@ -66,6 +66,16 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Leaf balance
+# The tree builder balances the clock gates' branches against the ungated
+# leaves only coarsely, and the top's flops spread over 0.9 ns at the slow
+# corner. Every early gate or leaf net is delayed by a chain of buf_4, one
+# pass, at the slow corner. The ungated leaves sit behind some 25 buffers and
+# are relatively later at the fast corner, so a second pass or a fast-corner
+# share only moves the skew from one corner to the other.
+estimate_parasitics -placement
+level_clock slow 0.125 -placement
+
 # Partition branch
 # One line runs north and one south from the root along the spine centre,
 # with a repeater halfway, and splits level with the clock pins of its row
@@ -87,15 +97,12 @@ proc clock_net {name} {
 }
 
 set root_net [[$root findITerm X] getNet]
-set tree_loads [$root_net getITerms]
-set branch_inputs {}
 set tap_offset [expr {round(10.0 * $dbu)}]
 foreach {row east west} {north u_part0 u_part3 south u_part1 u_part2} {
   set pin_y [[[[$block findInst $east] findITerm clk] getBBox] yCenter]
   set row_net [clock_net clk_partitions_$row]
-  set repeater [clock_buffer clk_partitions_${row}_repeater sg13g2_buf_16 $spine_middle \
-    [expr {($channel_middle + $pin_y) / 2}] $root_net $row_net]
-  lappend branch_inputs [$repeater findITerm A]
+  clock_buffer clk_partitions_${row}_repeater sg13g2_buf_16 $spine_middle \
+    [expr {($channel_middle + $pin_y) / 2}] $root_net $row_net
   foreach {name x} [list $east [expr {$spine_east - $tap_offset}] $west [expr {$spine_west + $tap_offset}]] {
     set tap_net [clock_net clk_$name]
     clock_buffer clk_${name}_tap sg13g2_buf_16 $x $pin_y $row_net $tap_net
@@ -104,50 +111,12 @@ foreach {row east west} {north u_part0 u_part3 south u_part1 u_part2} {
 }
 
 # Balance
-# The partitions' registers see the clock at their pin plus their own
-# latency, max_clock_tree_path of the Liberty view. Whichever of them and
-# the top's registers comes early at the slow corner gets a delay line of
-# buffers beside the root.
-set delay_cell sg13g2_buf_8
-set delay_step 0.10
 estimate_parasitics -placement
-proc partition_arrival {corner} {
-  set total 0.0
-  foreach name {u_part0 u_part1 u_part2 u_part3} {
-    set total [expr {$total + [pin_clock_arrival $name/clk $corner]}]
-  }
-  return [expr {$total / 4 + [partition_latency $corner]}]
-}
-set difference [expr {[mean_clock_arrival clk slow] - [partition_arrival slow]}]
-set stages [expr {round(abs($difference) / $delay_step)}]
-if {$difference > 0} {
-  set delayed_loads $branch_inputs
-  set delayed_side partitions
-} else {
-  set delayed_loads {}
-  foreach iterm $tree_loads {
-    if {[$iterm isInputSignal]} {
-      lappend delayed_loads $iterm
-    }
-  }
-  set delayed_side registers
-}
-puts [format "clk: top registers %.3f ns after the partitions at the slow corner, %d delay stages for the %s" \
-  $difference $stages $delayed_side]
-set root_location [list [ord::dbu_to_microns $spine_middle] [ord::dbu_to_microns $channel_middle]]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set pins [lmap iterm $delayed_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $root_location \
-    -buffer_name clk_delay_$stage -net_name clk_delay_$stage
-}
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts [format "clk %s: top registers %.3f ns, partitions %.3f ns (pin and own latency)" $corner \
-    [mean_clock_arrival clk $corner] [partition_arrival $corner]]
-}
+balance_partitions -placement
 detailed_placement
 
 report_stage cts_tree
+report_clocks cts_tree
 write_db $build/4_1_tree.odb
 
 # Constraints after the tree

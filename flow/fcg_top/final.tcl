@@ -10,6 +10,16 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Net names
+# insert_buffer numbers buffer and net names from one counter, so a net can
+# end up with the name of a buffer elsewhere, which the netlist can't hold.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

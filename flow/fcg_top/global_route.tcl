@@ -68,6 +68,20 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_initial
+report_clocks 5_1_grt_initial
+
+# Clock balance on routed wires
+# On their global routes the gated branches came out 0.3 to 0.5 ns later at
+# the slow corner than their placement estimate, and the ungated leaves did
+# not, so the top's flops spread over 1.0 ns again. The leaves are levelled
+# once more here, and the partitions' branch follows the new mean.
+global_route -start_incremental
+level_clock slow 0.125 -global_routing
+balance_partitions -global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock.rpt
+estimate_parasitics -global_routing
+report_clocks 5_1_grt_levelled
 
 # Repair on routed wires
 # The margins cover the step to extracted wires. With 0.03 ns, hold on the
@@ -93,6 +107,15 @@ scan_free
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
+
+# Hold touch-up
+# After the sizing pass and its reroute, a few scan hops and partition
+# outputs were 0.02 ns short of hold at the fast corner.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt

@@ -125,3 +125,195 @@ proc report_clocks {stage} {
   }
   close $report
 }
+
+# Balancing units of clk at the top's own flops: a clock gate with every
+# flop behind it, or a leaf net of the ungated tree with its flops. Each
+# unit is {name anchor load_pins flop_pins}.
+proc clock_units {} {
+  set units {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set leaf [[sta::sta_to_db_pin $pin] getNet]
+    set net $leaf
+    set gate ""
+    while {[$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[$driver findITerm GCLK] ne "NULL"} {
+        set gate $driver
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$driver findITerm X] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$gate ne ""} {
+      set key [$gate getName]
+      if {![dict exists $units $key]} {
+        dict set units $key [list $gate [get_pins [$gate getName]/CLK] {}]
+      }
+    } else {
+      set key [$leaf getName]
+      if {![dict exists $units $key]} {
+        dict set units $key [list [[$leaf getFirstOutput] getInst] {} {}]
+      }
+      dict set units $key [lreplace [dict get $units $key] 1 1 [concat [lindex [dict get $units $key] 1] [list $pin]]]
+    }
+    dict set units $key [lreplace [dict get $units $key] 2 2 [concat [lindex [dict get $units $key] 2] [list $pin]]]
+  }
+  return $units
+}
+
+# Mean clock arrival of each unit at one corner
+proc unit_arrivals {units corner} {
+  sta::worst_slack -max
+  set means {}
+  dict for {name unit} $units {
+    set arrivals [lmap pin [lindex $unit 2] {pin_clock_arrival [get_full_name $pin] $corner}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# Nets from a unit's anchor up to the clock port, leaf first
+proc clock_path {anchor} {
+  set nets {}
+  set input [$anchor findITerm A]
+  if {$input eq "NULL"} {
+    set input [$anchor findITerm CLK]
+  }
+  while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set net [$input getNet]
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+  }
+  return $nets
+}
+
+proc delay_chain {loads location stages} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+      -buffer_name clk_level -net_name clk_level
+  }
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Delays every unit of clk that is early at one corner toward the latest
+# unit, with chains of buf_4 of the given step. The ungated leaves first
+# share a chain ahead of the deepest tree buffer that they have in common,
+# as far as the earliest of them allows, and every unit then gets its own.
+proc level_clock {corner step parasitics} {
+  set units [clock_units]
+  set means [unit_arrivals $units $corner]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+
+  set ungated {}
+  set gated_nets {}
+  dict for {name unit} $units {
+    set path [clock_path [lindex $unit 0]]
+    if {[llength [lindex $unit 1]] == 1 && [[lindex $unit 0] findITerm GCLK] ne "NULL"} {
+      lappend gated_nets {*}$path
+    } else {
+      dict set ungated $name $path
+    }
+  }
+  set shared [expr {$target - [tcl::mathfunc::max {*}[lmap name [dict keys $ungated] {dict get $means $name}]]}]
+  set stages [expr {int($shared / $step + 0.5)}]
+  set common ""
+  if {$stages > 0} {
+    foreach net [lindex [dict values $ungated] 0] {
+      set everywhere 1
+      foreach path [dict values $ungated] {
+        if {$net ni $path} {
+          set everywhere 0
+          break
+        }
+      }
+      if {$everywhere} {
+        set common $net
+        break
+      }
+    }
+  }
+  if {$common ne "" && $common ni $gated_nets} {
+    set driver [[$common getFirstOutput] getInst]
+    delay_chain [get_pins [$driver getName]/A] [location_of $driver] $stages
+    puts [format "clk %s: %d shared stages ahead of %s" $corner $stages [$driver getName]]
+    estimate_parasitics $parasitics
+    set means [unit_arrivals $units $corner]
+  }
+
+  set added 0
+  dict for {name unit} $units {
+    lassign $unit anchor loads
+    set stages [expr {int(($target - [dict get $means $name]) / $step + 0.5)}]
+    delay_chain $loads [location_of $anchor] $stages
+    incr added $stages
+  }
+  puts [format "clk %s: %d units, latest %.3f ns, %d level buffers" $corner [dict size $units] $target $added]
+}
+
+# The partitions' registers see the clock at their pin plus their own
+# latency, max_clock_tree_path of the Liberty view.
+proc partition_arrival {corner} {
+  set total 0.0
+  foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set total [expr {$total + [pin_clock_arrival $name/clk $corner]}]
+  }
+  return [expr {$total / 4 + [partition_latency $corner]}]
+}
+
+# Whichever of the partitions and the top's registers comes early at the
+# slow corner gets a delay line of buf_8 beside the root. The partitions'
+# branch is what hangs from the root net under a clk_partitions_ name, and
+# the rest of the root net's loads lead to the top's registers. insert_buffer
+# appends a number to every name, the root's too.
+proc balance_partitions {parasitics} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {clk_root[0-9]*} [$inst getName]]} {
+      set root $inst
+    }
+  }
+  set branch {}
+  set registers {}
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[string match clk_partitions_* [[$iterm getInst] getName]]} {
+      lappend branch $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+
+  set difference [expr {[mean_clock_arrival clk slow] - [partition_arrival slow]}]
+  set stages [expr {round(abs($difference) / 0.10)}]
+  set side [expr {$difference > 0 ? "partitions" : "registers"}]
+  set loads [expr {$difference > 0 ? $branch : $registers}]
+  puts [format "clk: top registers %.3f ns after the partitions at the slow corner, %d delay stages for the %s" \
+    $difference $stages $side]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [location_of $root] \
+      -buffer_name clk_${side}_delay -net_name clk_${side}_delay
+  }
+
+  estimate_parasitics $parasitics
+  foreach corner {slow fast} {
+    puts [format "clk %s: top registers %.3f ns, partitions %.3f ns (pin and own latency)" $corner \
+      [mean_clock_arrival clk $corner] [partition_arrival $corner]]
+  }
+}
