@@ -198,10 +198,14 @@ proc clock_path {anchor} {
   return $nets
 }
 
+# Each buffer goes in next to the loads, so the last one drives the leaf.
+# That one is a buf_8, since a buf_4 on a whole leaf left its clock pins at
+# 199 ps at the typical corner, against 150.
 proc delay_chain {loads location stages} {
   for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
-      -buffer_name clk_level -net_name clk_level
+    set cell [expr {$stage == $stages - 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name clk_level -net_name clk_level_net
   }
 }
 
@@ -308,7 +312,7 @@ proc balance_partitions {parasitics} {
     $difference $stages $side]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [location_of $root] \
-      -buffer_name clk_${side}_delay -net_name clk_${side}_delay
+      -buffer_name clk_${side}_delay -net_name clk_${side}_delay_net
   }
 
   estimate_parasitics $parasitics
