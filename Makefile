@@ -67,9 +67,9 @@ signoff: partition-final partition-views top-final
 
 # The partition's IR drop is judged with the feeds that the top's grid gives
 # it. The south placements get the fewest TopMetal2 vias, 551 a net.
-signoff/fcg_partition.feeds.toml: $(TOP_BUILD)/final.odb scripts/partition_feeds.tcl
-	TOP_ODB=$< PARTITION_INSTANCE=u_part1 FEEDS_OUT=$@ \
-		openroad -no_init -no_splash -exit scripts/partition_feeds.tcl
+signoff/fcg_partition.feeds.toml: $(TOP_BUILD)/final.odb scripts/feed_points.tcl
+	FEEDS=partition TOP_ODB=$< PARTITION_INSTANCE=u_part1 FEEDS_OUT=$@ \
+		openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
 # SIGNOFF_RECORD=--record renews the levels' rows in runs/signoff.csv after
 # a change that moves their figures.
@@ -78,8 +78,8 @@ SIGNOFF_RECORD ?=
 signoff-partition: signoff/fcg_partition.feeds.toml
 	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_partition
 
-signoff/fcg_top.feeds.toml: $(TOP_BUILD)/final.odb scripts/top_feeds.tcl
-	TOP_ODB=$< FEEDS_OUT=$@ openroad -no_init -no_splash -exit scripts/top_feeds.tcl
+signoff/fcg_top.feeds.toml: $(TOP_BUILD)/final.odb scripts/feed_points.tcl
+	FEEDS=top TOP_ODB=$< FEEDS_OUT=$@ openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
 signoff-top: signoff/fcg_top.feeds.toml
 	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_top

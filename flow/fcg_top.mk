@@ -118,7 +118,24 @@ TOP_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|L
 
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/final.tcl $(TOP_COMMON)
+# Repair on extracted parasitics, two rounds, as in the partition
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_2_route $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_extract.log \
+		flow/fcg_top/extract.tcl)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+		-log $(TOP_BUILD)/5_3_eco.log flow/fcg_top/eco.tcl)
+
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_extract.log \
+		flow/fcg_top/extract.tcl)
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/final.tcl $(TOP_COMMON)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/fcg_top/final.tcl)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

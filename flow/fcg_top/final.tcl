@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-open_stage 5_2_route.odb
+open_stage 5_4_eco.odb
 
 # Fill
 # Filler cells only, no decaps.
@@ -30,6 +30,6 @@ write_verilog $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_routed_parasitics $build/final.spef
 report_stage final
 report_clocks final

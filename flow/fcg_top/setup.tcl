@@ -31,6 +31,26 @@ proc open_stage {database} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 
+# Extracted parasitics of a routed database, one SPEF per corner. The kit's
+# extraction rules are nominal, and the sign-off corners take their
+# capacitance times 1.12 at slow and 0.88 at fast, so each corner's copy
+# carries that factor in its capacitance unit.
+proc read_routed_parasitics {spef} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set source [open $spef]
+    set text [read $source]
+    close $source
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] != 1} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    set scaled [file rootname $spef]_$corner.spef
+    set copy [open $scaled w]
+    puts -nonewline $copy $text
+    close $copy
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Setup is judged in operation, where scan_en and test_mode are 0. Hold
 # is judged with both free, which covers the shift paths too.
 proc operating_mode {} {
