@@ -349,12 +349,35 @@ y = 680 and 807 um, around mid-height.
 Top outline
 ~~~~~~~~~~~
 
-The top's core is two partitions and the spine wide, 2 x 964.80 + 180 =
-2109.60 um, and two partitions and the channel high, 2 x 1477.98 + 37.80 =
-2993.76 um. The 37.80 um channels are below the 40 um allotment. The 46 east
+The top's core is two partition dies and the spine wide, 2 x 965.76 + 180 =
+2111.52 um, and two partition dies and the channel high, 2 x 1485.54 + 37.80 =
+3008.88 um. The 37.80 um channels are below the 40 um allotment. The 46 east
 ports sit at the mouth of the channel between ``u_part0`` and ``u_part1`` on
 Metal3 and Metal5, which gives about 90 track slots per layer across the
 mouth.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+These are the outlines of the routed databases that ``make signoff`` builds.
+They stay fixed from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (mm2)
+   * - ``fcg_partition``
+     - 965.76 x 1485.54
+     - 964.80 x 1477.98
+     - 1.435
+   * - ``fcg_top``
+     - 2115.36 x 3016.44
+     - 2111.52 x 3008.88
+     - 6.381
 
 Latency
 ~~~~~~~
@@ -414,3 +437,14 @@ partitions in each column are at most 40 um apart, and the east channel between
 
 The static IR-drop limit of 3% per rail is shared out as 2.0% inside a
 partition and 1.0% at the top, since the two levels' drops add.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. Neither the partition's whole sign-off run
+nor the top's runs on the routed partition called for a change to it, and
+every open item is in the layout. A later change to the function comes as an
+ECO: a script on the frozen partition database, with its RTL change kept as a
+patch in ``eco/`` that the build applies to a copy, so that the frozen RTL
+still rebuilds the frozen database. Flow scripts and constraints can still
+change until sign-off.

@@ -2,9 +2,9 @@ Own checks, first runs
 ======================
 
 The project's own checks (``scripts/checks.mk``) were each run once on a good
-input and once on a bad one, to see that they can fail. Only the four-state
-check has run on the final RTL so far; the others ran on placed or scratch
-data, because the stitched and routed netlists did not exist yet.
+input and once on a bad one, to see that they can fail. The first table is
+from runs on placed or scratch data, before any netlist was routed. The runs
+on routed data follow it.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +35,21 @@ data, because the stitched and routed netlists did not exist yet.
 The flat-timing check does not yet join a partition's own parasitic stub onto
 the top's net where a net crosses the partition edge (525 drivers), and says so
 in a note.
+
+Runs on routed data
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Input and result
+   * - ``scan-shift``
+     - the routed partition netlist of runs/partition-route.rst, with the stitch's own order: 3619 of 3619 scan flops on the traced chains, chains of 1810 and 1809 intact with 0011 and 0101, both equal to the listed order
+   * - ``four-state``
+     - RTL of both levels again: ``fcg_partition: 430 samples, 0 unknown values``, ``fcg_top: 1030 core and 184 ring samples, 0 unknown values``
+   * - ``flat-timing``
+     - a trial top routed on the first routed partition's views, with the routed partition's netlist and sign-off SPEF: it ran through both modes and both corners and failed on func setup (-0.090 ns), func hold (-0.164 ns) and the shift hold budgets of the partition outputs (about 0.2 ns), so the top's tree is not yet balanced to the routed partition
+   * - ``feed_points.tcl``
+     - the generator of the IR feed lists: 551 vias a rail onto ``u_part1``, and 120 and 118 strap ends on the top. An unknown kind, a missing instance and a database without supply nets each stop it with exit code 1

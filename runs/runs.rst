@@ -75,7 +75,28 @@ are estimates of what routing and the tree will leave.
      - 0 (router)
      - same core
 
+   * - `partition-first-signoff`_
+     - partition
+     - GDS, whole sign-off run
+     - -0.302 (sign-off)
+     - -1.257
+     - +0.015
+     - 0
+     - 0
+     - 64% (not rebuildable)
+   * - `partition-route`_
+     - partition
+     - GDS, whole sign-off run
+     - -0.052 (sign-off)
+     - -0.052
+     - +0.029
+     - 0
+     - 0
+     - 965.76 x 1485.54 um die, 64%
+
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
 .. _top-trial-route: top-trial-route.rst
+.. _partition-first-signoff: partition-first-signoff.rst
+.. _partition-route: partition-route.rst
