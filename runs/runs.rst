@@ -93,6 +93,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - 965.76 x 1485.54 um die, 64%
+   * - `top-on-routed-partition`_
+     - top
+     - GDS, sign-off run without DRC
+     - -0.480 (sign-off)
+     - -4.042
+     - -0.017
+     - 0
+     - not finished
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -100,3 +109,4 @@ are estimates of what routing and the tree will leave.
 .. _top-trial-route: top-trial-route.rst
 .. _partition-first-signoff: partition-first-signoff.rst
 .. _partition-route: partition-route.rst
+.. _top-on-routed-partition: top-on-routed-partition.rst

@@ -11,28 +11,36 @@ correlator forms `y = L x` with a software-loaded lower-triangular factor. The
 top holds the register-ring node, the update sequencer, the receive FIFOs, the
 merge and the per-tap path gain.
 
-![Placed partition](runs/fcg_partition_place.png)
+![Routed partition](runs/fcg_partition_final.png)
 
-The design is not signed off. It has been synthesized and placed at full size
-at both levels, and the top has been routed once on the placed partition's
-views. The partition's routing, the GDS and the whole sign-off run are still
-to come (see Status).
+The design is not signed off. The partition is routed to GDS and its whole
+sign-off run is open on three single-object misses. The top has been routed
+to GDS once, on the views of an earlier routed partition, as a trial. Top
+figures marked as trial come from that run, and the top's run on the current
+partition's views was still in progress when this was written. The RTL is
+frozen.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | function, arithmetic, memories, structure, clocks and floorplan |
+| doc/specification.rst | function, arithmetic, memories, structure, clocks, floorplan and outlines |
 | doc/interface.rst | ports, ring frames, registers, resets and where accesses meet |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/verification.rst | model, benches, mutants and coverage |
 | runs/runs.rst | table of the runs and a record of each |
+
+## Outlines
+
+| Level | Die (um) | Core (um) | Die area (mm2) | Run |
+|---|---|---|---|---|
+| `fcg_partition` | 965.76 x 1485.54 | 964.80 x 1477.98 | 1.435 | runs/partition-route.rst |
+| `fcg_top` | 2115.36 x 3016.44 | 2111.52 x 3008.88 | 6.381 | runs/top-on-routed-partition.rst |
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The placement figures
-were made by `make ci` on a clean clone of commit 088e266, whose RTL,
-constraints and flow are those of this commit. Slack before the clock tree uses ideal clocks and
-placement parasitics, so it is an estimate.
+Figures come from the runs named in the last column. Routed slack is
+signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,38 +48,43 @@ placement parasitics, so it is an estimate.
 | Update period times LANES | at most 1024 | 1024 x 1 | top bench `+test=workload` |
 | Last coefficient after `update_sync`, minus the period | at most 16 cycles | 841 - 1024 = -183 | top bench `+test=workload` |
 | Lane products per cycle | at least 0.99 | 1.0 | partition bench `+test=workload` |
-| Partition setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.082) | runs/partition-trial-placement.rst |
-| Partition hold, fast corner, placed | 0 | +0.057 ns | runs/partition-trial-placement.rst |
-| Top setup at 7.14 ns, slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns (worst +0.245) | runs/top-trial-placement.rst |
-| Top hold, fast corner, placed | 0 | +0.158 ns | runs/top-trial-placement.rst |
-| Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (964.80 x 1477.98 um, 55.9%) | runs/partition-trial-placement.rst |
-| Channels between partitions | at most 40 um | 37.8 um | runs/top-trial-placement.rst |
-| Partition cells (estimate) | about 18,000 | 30,655 after synthesis with LANES = 1 | runs/lanes-choice.rst |
+| Partition setup at 7.14 ns, slow corner | 0 | -0.052 ns, one endpoint | runs/partition-route.rst |
+| Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
+| Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
+| Top setup at 7.14 ns, slow corner | 0 | trial: -0.480 ns, 20 endpoints | runs/top-on-routed-partition.rst |
+| Top hold, all corners | 0 | trial: -0.017 ns (fast), 3 endpoints | runs/top-on-routed-partition.rst |
+| Top DRC, LVS, antennas | clean | trial: routing clean, DRC not finished | runs/top-on-routed-partition.rst |
+| Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
+| Channels between partitions | at most 40 um | 37.8 um | runs/top-on-routed-partition.rst |
+| Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
+| Static IR drop per rail, top | at most 1.0% | trial: 0.16%, the top's own current only | runs/top-on-routed-partition.rst |
+| Flat timing, budgets in all four contexts | clean | trial: func setup -0.090 ns, hold -0.164 ns, shift hold budgets short by up to 0.243 ns | runs/own-checks.rst |
+| Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,380 after synthesis | runs/top-trial-placement.rst |
-| Static IR drop per rail | at most 3% (2.0% partition, 1.0% top) | not measured | |
-| Flat timing, budgets in all four contexts | clean | not run | |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
 
-The partition's cell count is 1.7 times its estimate with `LANES = 1`, the
-smallest setting, while its area (447,248 um2 of cells) is close to the
-planned 390,000 um2. The count is reported here and has not been changed.
+The partition's cell count is 1.8 times its estimate with `LANES = 1`, the
+smallest setting, while its area (447,248 um2 of cells after synthesis) is
+close to the planned 390,000 um2. The count is reported here and has not been
+changed.
 
 ## Status
 
-Closed: specification, reference model, RTL of both levels, both benches
-(all runs pass, with mutants in CI), constraints for both modes, synthesis and
-placement of both levels with setup and hold met at placement, floorplan
-checks.
+Closed: specification, reference model, RTL of both levels (frozen), both
+benches with mutants and coverage in CI, constraints for both modes, the
+partition's route to GDS with DRC, LVS, antennas and IR drop clean, and the
+own scripts (scan shift, four-state, flat timing, targets), each seen to fail
+on a bad input.
 
-In progress: scan stitching, clock trees and routing at both levels. The top
-routed with 0 router violations on the placed partition's views
-(runs/top-trial-route.rst); the partition's placement now keeps each unit in
-its band, and its routing has not finished yet.
-
-Open, in order: the partition's routing and timing after it, the top's clock
-skew (0.464 ns at the fast corner), GDS, hand-off views, the whole sign-off run
-at both levels, flat timing on routed data, coverage, RTL freeze, and the ECO. Every check that does
-not pass yet stands in signoff/pending with its reason.
+Open, each in signoff/pending with its figure: the partition's three misses
+(one setup endpoint at -0.052 ns, one SRAM output at 66.7 fF against 64, one
+clock pin at 155.5 ps against 150), the top's route and whole sign-off run on
+the current partition (the trial's misses are in
+runs/top-on-routed-partition.rst), flat timing, the top's scan shift and
+the targets script on routed data, and the ECO. `make signoff` has not yet
+run from a clean checkout in one go. Its stages have run one by one from the
+commits named in the run records. The partition's misses want a scripted fix
+stage on its routed database, which renews its views and so rebuilds the top.
 
 ## Running
 
@@ -84,9 +97,11 @@ to a folder outside the checkout if the databases should outlive it.
 |---|---|
 | `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views) and both floorplan checks |
 | `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing and target scripts |
+| `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make partition-place` | partition synthesis, floorplan and placement |
 | `make top-place` | partition views, top synthesis, floorplan and placement |
 
 Each flow stage saves a database in build/ and runs again only when the
-content of its inputs changes.
+content of its inputs changes. Only `SIGNOFF PASS` from `signoff` counts as
+signed off.
