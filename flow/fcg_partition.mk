@@ -35,7 +35,7 @@ partition-synth: $(PARTITION_BUILD)/1_synth.odb
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/place.png partition-check
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
-partition-route: $(PARTITION_BUILD)/5_5_eco.odb
+partition-route: $(PARTITION_BUILD)/5_6_fix.odb
 partition-final: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.png
 
 # Synthesis
@@ -104,7 +104,7 @@ $(PARTITION_BUILD)/5_3_route.spef: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_
 	$(call guarded,$(call PARTITION_STAGE,extract,extract,ROUTED_STAGE=5_3_route))
 
 $(PARTITION_BUILD)/5_4_eco.odb: $(PARTITION_BUILD)/5_3_route.odb $(PARTITION_BUILD)/5_3_route.spef \
-		$(PARTITION_FLOW)/eco.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+		$(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/reroute.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,eco,eco,ROUTED_STAGE=5_3_route ECO_STAGE=5_4_eco))
 
 $(PARTITION_BUILD)/5_4_eco.spef: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_FLOW)/extract.tcl $(PARTITION_COMMON) \
@@ -112,11 +112,22 @@ $(PARTITION_BUILD)/5_4_eco.spef: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_FLOW
 	$(call guarded,$(call PARTITION_STAGE,extract,extract_2,ROUTED_STAGE=5_4_eco))
 
 $(PARTITION_BUILD)/5_5_eco.odb: $(PARTITION_BUILD)/5_4_eco.odb $(PARTITION_BUILD)/5_4_eco.spef \
-		$(PARTITION_FLOW)/eco.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+		$(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/reroute.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,eco,eco_2,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_eco))
 
+# Scripted fixes for what repair leaves: a buffer at the driver of a long
+# net on a failing path, one at each overloaded SRAM output, and a nearer
+# leaf for a slow clock pin
+$(PARTITION_BUILD)/5_5_eco.spef: $(PARTITION_BUILD)/5_5_eco.odb $(PARTITION_FLOW)/extract.tcl $(PARTITION_COMMON) \
+		$(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,extract,extract_3,ROUTED_STAGE=5_5_eco))
+
+$(PARTITION_BUILD)/5_6_fix.odb: $(PARTITION_BUILD)/5_5_eco.odb $(PARTITION_BUILD)/5_5_eco.spef \
+		$(PARTITION_FLOW)/fix.tcl $(PARTITION_FLOW)/reroute.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+	$(call guarded,$(call PARTITION_STAGE,fix,fix,ROUTED_STAGE=5_5_eco ECO_STAGE=5_6_fix))
+
 # Final database, DEF, netlist and SPEF
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_5_eco.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_6_fix.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,final))
 

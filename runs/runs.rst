@@ -102,6 +102,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - not finished
      - 2115.36 x 3016.44 um die
+   * - `partition-fix-trial`_
+     - partition
+     - fix stage on a copy, sign-off timing only
+     - +0.066 (sign-off)
+     - 0.000
+     - +0.029
+     - 0
+     - 0 (router)
+     - 2 cells added
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -110,3 +119,4 @@ are estimates of what routing and the tree will leave.
 .. _partition-first-signoff: partition-first-signoff.rst
 .. _partition-route: partition-route.rst
 .. _top-on-routed-partition: top-on-routed-partition.rst
+.. _partition-fix-trial: partition-fix-trial.rst

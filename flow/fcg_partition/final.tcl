@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::env(SCAN_FREE) 1
 set ::clock_tree_built 1
-open_stage 5_5_eco.odb
+open_stage 5_6_fix.odb
 set block [ord::get_db_block]
 
 global_connect

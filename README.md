@@ -83,8 +83,10 @@ the current partition (the trial's misses are in
 runs/top-on-routed-partition.rst), flat timing, the top's scan shift and
 the targets script on routed data, and the ECO. `make signoff` has not yet
 run from a clean checkout in one go. Its stages have run one by one from the
-commits named in the run records. The partition's misses want a scripted fix
-stage on its routed database, which renews its views and so rebuilds the top.
+commits named in the run records. A scripted fix stage on the
+routed partition clears all three on a copy (runs/partition-fix-trial.rst).
+It is in the flow now, and the partition has not been rebuilt with it, since
+that renews its views and so rebuilds the top.
 
 ## Running
 
