@@ -111,6 +111,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0 (router)
      - 2 cells added
+   * - `top-route-attempt`_
+     - top
+     - global route, stopped
+     - -0.029 (global route)
+     -
+     - -0.028
+     - 0
+     - not reached
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -120,3 +129,4 @@ are estimates of what routing and the tree will leave.
 .. _partition-route: partition-route.rst
 .. _top-on-routed-partition: top-on-routed-partition.rst
 .. _partition-fix-trial: partition-fix-trial.rst
+.. _top-route-attempt: top-route-attempt.rst

@@ -99,7 +99,10 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # Second setup pass
 # The first pass strings unit buffers into chains of up to 22 in the gain's
 # multipliers, all at one spot. Legalizing spreads them out, and those paths
-# then missed setup by 0.31 ns. This pass sizes and swaps only.
+# then missed setup by 0.31 ns. This pass sizes and swaps only. The few ps
+# of hold that it can cost are left to the repair rounds on extracted
+# parasitics, because a hold pass here, with setup still short on a few
+# paths, found no move that it could keep and ran 45 minutes without an end.
 estimate_parasitics -global_routing
 operating_mode
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
@@ -107,15 +110,6 @@ scan_free
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
-
-# Hold touch-up
-# After the sizing pass and its reroute, a few scan hops and partition
-# outputs were 0.02 ns short of hold at the fast corner.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt

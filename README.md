@@ -16,8 +16,8 @@ merge and the per-tap path gain.
 The design is not signed off. The partition is routed to GDS and its whole
 sign-off run is open on three single-object misses. The top has been routed
 to GDS once, on the views of an earlier routed partition, as a trial. Top
-figures marked as trial come from that run, and the top's run on the current
-partition's views was still in progress when this was written. The RTL is
+figures marked as trial come from that run. The top's run on the current
+partition's views was stopped in global routing (runs/top-route-attempt.rst). The RTL is
 frozen.
 
 ## Documents
