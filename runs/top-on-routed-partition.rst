@@ -64,7 +64,11 @@ same reason as in the partition (nominal capacitance against the corner's
 placement buffers, eight of them ``buf_1``. The slow clock pins sit behind the
 last ``buf_4`` of a leveling chain that drives a whole leaf. The static IR
 drop with feeds at both ends of every TopMetal2 strap was 0.16% on VDD and
-0.15% on VSS, without the partitions' own current. DRC was stopped after 40
+0.15% on VSS, without the partitions' own current. The antenna check passed
+with a note that it could not judge the partitions' inputs, because the
+abstract carries no ``ANTENNAGATEAREA``. The diodes beside the pins stand in
+for that, and the stricter antenna deck of the kit has not been run on the
+top's GDS. DRC was stopped after 40
 minutes, still inside the main deck, and gave no result.
 
 What followed: the top got the partition's repair rounds on extracted
