@@ -1,9 +1,9 @@
 Partition route to GDS
 ======================
 
-This is the partition database that ``make partition-final`` builds from
-commit f0081ff (the partition stages have not changed since), and the one
-that the whole sign-off run and the top's views were taken from. It is the
+This is the partition database that ``make partition-final`` built from
+commit f0081ff, and then again from commit 7dd2768 with the fix stage of
+runs/partition-fix-trial.rst added ahead of the final database. It is the
 first partition run with the SRAM output limit held from placement on and
 with routed parasitics read at the sign-off corners' capacitance factors
 (runs/partition-first-signoff.rst gives the reasons).
@@ -85,5 +85,34 @@ Each is a single object, and the causes are known:
 
 All three want a short scripted fix on the routed database ahead of the final
 stage: a buffer at the driver of a long single-load net, one at the SRAM pin,
-and a leaf buffer for the stray flip-flop. Any change to the partition
-renews its views and so rebuilds the top, which did not fit this run.
+and a leaf buffer for the stray flip-flop.
+
+Rebuilt with the fix stage
+--------------------------
+
+From commit 7dd2768 make reran the repair rounds (their shared procedures
+had moved into ``reroute.tcl``, and the first round gave a byte-identical
+database), then the new fix stage and the final stage. The fix stage took
+the same decisions as on the copy: a ``buf_8`` at the driver of the 657 um
+net, a ``buf_4`` at ``A_DOUT[39]``, and ``out_index[3]`` moved to a leaf
+buffer, with six nets routed again and 0 router violations.
+
+.. code-block:: text
+
+   setup at slow: worst slack 0.066 ns, WNS 0.000 ns, TNS 0.000 ns
+   hold at fast: worst slack 0.029 ns, WNS 0.000 ns, TNS 0.000 ns
+   Design area 919215 um^2 64% utilization.
+
+The whole sign-off run on this database, recorded in runs/signoff.csv, gave
+the partition's first pass:
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.066331 hold_slack_ns=0.028851 ... power_mw=31.876 ...
+   SIGNOFF PASS fcg_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+signoff notes that the DRC run left out the layout density and the SRAMs'
+insides, which are the kit's.
+
+The new views give ``out_index[3]`` about 0.25 ns more clock-to-output at
+slow, and the top has not been rebuilt on them yet.

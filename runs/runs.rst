@@ -120,6 +120,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - not reached
      - 2115.36 x 3016.44 um die
+   * - `partition-route`_, with the fix stage
+     - partition
+     - GDS, whole sign-off run, PASS
+     - +0.066 (sign-off)
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - 965.76 x 1485.54 um die, 64%
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst

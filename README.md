@@ -14,7 +14,7 @@ merge and the per-tap path gain.
 ![Routed partition](runs/fcg_partition_final.png)
 
 The design is not signed off. The partition is routed to GDS and its whole
-sign-off run is open on three single-object misses. The top has been routed
+sign-off run says SIGNOFF PASS. The top is not signed off. The top has been routed
 to GDS once, on the views of an earlier routed partition, as a trial. Top
 figures marked as trial come from that run. The top's run on the current
 partition's views was stopped in global routing (runs/top-route-attempt.rst). The RTL is
@@ -48,7 +48,7 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Update period times LANES | at most 1024 | 1024 x 1 | top bench `+test=workload` |
 | Last coefficient after `update_sync`, minus the period | at most 16 cycles | 841 - 1024 = -183 | top bench `+test=workload` |
 | Lane products per cycle | at least 0.99 | 1.0 | partition bench `+test=workload` |
-| Partition setup at 7.14 ns, slow corner | 0 | -0.052 ns, one endpoint | runs/partition-route.rst |
+| Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
 | Top setup at 7.14 ns, slow corner | 0 | trial: -0.480 ns, 20 endpoints | runs/top-on-routed-partition.rst |
@@ -72,21 +72,17 @@ changed.
 
 Closed: specification, reference model, RTL of both levels (frozen), both
 benches with mutants and coverage in CI, constraints for both modes, the
-partition's route to GDS with DRC, LVS, antennas and IR drop clean, and the
-own scripts (scan shift, four-state, flat timing, targets), each seen to fail
+partition's route to GDS with its whole sign-off run passing, and the own
+scripts (scan shift, four-state, flat timing, targets), each seen to fail
 on a bad input.
 
-Open, each in signoff/pending with its figure: the partition's three misses
-(one setup endpoint at -0.052 ns, one SRAM output at 66.7 fF against 64, one
-clock pin at 155.5 ps against 150), the top's route and whole sign-off run on
-the current partition (the trial's misses are in
-runs/top-on-routed-partition.rst), flat timing, the top's scan shift and
-the targets script on routed data, and the ECO. `make signoff` has not yet
-run from a clean checkout in one go. Its stages have run one by one from the
-commits named in the run records. A scripted fix stage on the
-routed partition clears all three on a copy (runs/partition-fix-trial.rst).
-It is in the flow now, and the partition has not been rebuilt with it, since
-that renews its views and so rebuilds the top.
+Open, each in signoff/pending with its figure: the top's route and whole
+sign-off run on the current partition (the trial's misses are in
+runs/top-on-routed-partition.rst), flat timing, the top's scan shift and the
+targets script on routed data, and the ECO. The partition's views changed
+with its fix stage (runs/partition-route.rst), so the top is rebuilt on
+them next. `make signoff` has not yet run from a clean checkout in one go.
+Its stages have run one by one from the commits named in the run records.
 
 ## Running
 
