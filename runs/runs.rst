@@ -129,6 +129,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - 965.76 x 1485.54 um die, 64%
+   * - `top-route-congestion`_
+     - top
+     - global route, stopped on overflow
+     - +0.161 (placement)
+     -
+     - -0.784 (placement)
+     - 27
+     - not reached
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -139,3 +148,4 @@ are estimates of what routing and the tree will leave.
 .. _top-on-routed-partition: top-on-routed-partition.rst
 .. _partition-fix-trial: partition-fix-trial.rst
 .. _top-route-attempt: top-route-attempt.rst
+.. _top-route-congestion: top-route-congestion.rst

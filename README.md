@@ -16,8 +16,9 @@ merge and the per-tap path gain.
 The design is not signed off. The partition is routed to GDS and its whole
 sign-off run says SIGNOFF PASS. The top is not signed off. The top has been routed
 to GDS once, on the views of an earlier routed partition, as a trial. Top
-figures marked as trial come from that run. The top's run on the current
-partition's views was stopped in global routing (runs/top-route-attempt.rst). The RTL is
+figures marked as trial come from that run. The top's runs on the current
+partition's views stopped in global routing (runs/top-route-attempt.rst,
+runs/top-route-congestion.rst). The RTL is
 frozen.
 
 ## Documents
