@@ -51,9 +51,13 @@ detailed_placement
 check_placement -verbose
 
 # Global routing
-# Metal2 and Metal3 keep half and 40% of their tracks free for pin access in
+# Metal2 and Metal3 keep 35% and 40% of their tracks free for pin access in
 # the spine, because the detailed router slows down on a crowded Metal2.
-set_global_routing_layer_adjustment Metal2 0.5
+# With half of Metal2 kept free, the spine just north of the channels
+# overflowed by one track on 27 edges. Every vertical wire between the two
+# halves of the top crosses the spine there, 250 of them from one pin band
+# to the other, beside the centre's own logic.
+set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
