@@ -58,6 +58,117 @@ while {[llength $ring_nets]} {
 }
 puts "ring side: $ring_cells cells in the north [format %.0f $ring_depth] um of the spine"
 
+# Merge
+# The merge picks one of the four receive FIFOs by their counts, and its pop
+# moves that FIFO's count in the same cycle. Left free, the placer put the
+# merge beside the south pin band, so that this loop crossed the spine twice,
+# about 1,100 um each way, and missed setup by 1.5 ns once routed. The merge
+# and every FIFO's count and read pointer are held within 60 um of the
+# spine's middle, where their 5,600 um2 of cells fill about a quarter of the
+# rows. The global placer keeps every other cell out of a region, so this
+# one is kept small, and it is removed before the first repair.
+set north_edge [[[$block findInst u_part0] getBBox] yMin]
+set south_edge [[[$block findInst u_part1] getBBox] yMax]
+set merge_middle [expr {($north_edge + $south_edge) / 2.0 / $dbu}]
+set merge_reach 60.0
+set merge_prefixes {u_merge.}
+foreach part {0 1 2 3} {
+  lappend merge_prefixes "g_rx\\\[$part\\\].u_rx_fifo.count" "g_rx\\\[$part\\\].u_rx_fifo.read_pointer"
+}
+
+# Synthesis keeps the module path only in the names of registers and
+# instantiated cells. A gate joins the region when every register that
+# reaches it is in the region, so the merge's own logic goes with it and
+# the FIFOs' read multiplexers, which the storage also reaches, stay free.
+set in_merge [dict create]
+foreach prefix $merge_prefixes {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+      dict set in_merge [$inst getName] 1
+      incr matched
+    }
+  }
+  if {$matched == 0} {
+    error "merge region: no cell name starts with $prefix"
+  }
+}
+
+proc fanout_cells {net} {
+  set cells {}
+  if {$net ne "NULL"} {
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend cells [$sink getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+set work {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    set label [dict exists $in_merge [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach cell [fanout_cells [$iterm getNet]] {
+          lappend work $cell $label
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach cell [fanout_cells [$bterm getNet]] {
+      lappend work $cell 0
+    }
+  }
+}
+
+set reached [dict create]
+for {set index 0} {$index < [llength $work]} {incr index 2} {
+  set inst [lindex $work $index]
+  set label [lindex $work [expr {$index + 1}]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $reached $name] && $label in [dict get $reached $name]} {
+    continue
+  }
+  dict lappend reached $name $label
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach cell [fanout_cells [$iterm getNet]] {
+        lappend work $cell $label
+      }
+    }
+  }
+}
+dict for {name labels} $reached {
+  if {$labels eq "1"} {
+    dict set in_merge $name 1
+  }
+}
+
+set merge_region [odb::dbRegion_create $block merge]
+odb::dbBox_create $merge_region $spine_west [expr {round(($merge_middle - $merge_reach) * $dbu)}] \
+  $spine_east [expr {round(($merge_middle + $merge_reach) * $dbu)}]
+set merge_group [odb::dbGroup_create $merge_region merge]
+set merge_area 0.0
+dict for {name member} $in_merge {
+  set inst [$block findInst $name]
+  $merge_group addInst $inst
+  set master [$inst getMaster]
+  set merge_area [expr {$merge_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "merge: %d cells, %.0f um2, within %.0f um of y = %.1f um" \
+  [dict size $in_merge] $merge_area $merge_reach $merge_middle]
+
 # Global placement
 # The ports were placed with the floorplan and stay where they are. Every
 # vertical wire of the top runs in the 180 um spine. At a target density of
@@ -67,6 +178,9 @@ puts "ring side: $ring_cells cells in the north [format %.0f $ring_depth] um of 
 # the spine is fuller than 77% and the receive FIFOs stay beside their pin
 # bands.
 global_placement -timing_driven -routability_driven -density 0.68
+
+odb::dbGroup_destroy $merge_group
+odb::dbRegion_destroy $merge_region
 
 source [file dirname [info script]]/scan.tcl
 
