@@ -51,5 +51,11 @@ Runs on routed data
      - RTL of both levels again: ``fcg_partition: 430 samples, 0 unknown values``, ``fcg_top: 1030 core and 184 ring samples, 0 unknown values``
    * - ``flat-timing``
      - a trial top routed on the first routed partition's views, with the routed partition's netlist and sign-off SPEF: it ran through both modes and both corners and failed on func setup (-0.090 ns), func hold (-0.164 ns) and the shift hold budgets of the partition outputs (about 0.2 ns), so the top's tree is not yet balanced to the routed partition
+   * - ``scan-shift``
+     - the routed top netlist of runs/top-route.rst with the routed partition netlist in all four places: ``pass fcg_top, 10 chains intact``, 17438 of 17438 scan flops on the traced chains, the top's core chain of 2843 and ring chain of 119 equal to the stitch's order
+   * - ``targets``
+     - the routed partition and the routed top of runs/top-route.rst, with both levels' sign-off reports: all passed. Start utilization 55.94%, aspect 1.532, both channels 37.80 um, IR drop 0.06% + 0.24% = 0.30%, port-register skew 0.245 ns (partition) and 0.414 ns (top)
+   * - ``flat-timing``
+     - the same two netlists with signoff's extraction of each level: func setup -1.514 ns (60 endpoints, the merge loop of runs/top-route.rst), func and shift hold -0.056 ns at fast on ``u_part1`` ``cfg_rdata[6]`` into ``u_cfg_master.rdata_seen[38]`` and -0.031 ns on ``u_part2`` ``out_q[2]``, and the partition output hold budgets short by 0.086 to 0.178 ns in every placement. The top's own sign-off run, which sees the partition through its fast timing view, reads hold +0.033 ns. Part of that gap can be the partition-side stub that this check leaves off the crossing nets (note above), which makes its hold figures pessimistic, so the gap is not yet explained
    * - ``feed_points.tcl``
      - the generator of the IR feed lists: 551 vias a rail onto ``u_part1``, and 120 and 118 strap ends on the top. An unknown kind, a missing instance and a database without supply nets each stop it with exit code 1

@@ -138,6 +138,15 @@ are estimates of what routing and the tree will leave.
      - 27
      - not reached
      - 2115.36 x 3016.44 um die
+   * - `top-route`_
+     - top
+     - GDS, signoff run
+     - -1.514 (flow, final)
+     - -40.508
+     - +0.033
+     - 0
+     - 0 routing
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -149,3 +158,4 @@ are estimates of what routing and the tree will leave.
 .. _partition-fix-trial: partition-fix-trial.rst
 .. _top-route-attempt: top-route-attempt.rst
 .. _top-route-congestion: top-route-congestion.rst
+.. _top-route: top-route.rst

@@ -14,12 +14,10 @@ merge and the per-tap path gain.
 ![Routed partition](runs/fcg_partition_final.png)
 
 The design is not signed off. The partition is routed to GDS and its whole
-sign-off run says SIGNOFF PASS. The top is not signed off. The top has been routed
-to GDS once, on the views of an earlier routed partition, as a trial. Top
-figures marked as trial come from that run. The top's runs on the current
-partition's views stopped in global routing (runs/top-route-attempt.rst,
-runs/top-route-congestion.rst). The RTL is
-frozen.
+sign-off run says SIGNOFF PASS. The top is routed to GDS on the signed-off
+partition's views, and its whole sign-off run in both modes passes every
+check except setup, which misses by 1.514 ns on the merge's round-robin loop
+(runs/top-route.rst). The RTL is frozen.
 
 ## Documents
 
@@ -36,7 +34,7 @@ frozen.
 | Level | Die (um) | Core (um) | Die area (mm2) | Run |
 |---|---|---|---|---|
 | `fcg_partition` | 965.76 x 1485.54 | 964.80 x 1477.98 | 1.435 | runs/partition-route.rst |
-| `fcg_top` | 2115.36 x 3016.44 | 2111.52 x 3008.88 | 6.381 | runs/top-on-routed-partition.rst |
+| `fcg_top` | 2115.36 x 3016.44 | 2111.52 x 3008.88 | 6.381 | runs/top-route.rst |
 
 ## Targets and results
 
@@ -52,16 +50,16 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | trial: -0.480 ns, 20 endpoints | runs/top-on-routed-partition.rst |
-| Top hold, all corners | 0 | trial: -0.017 ns (fast), 3 endpoints | runs/top-on-routed-partition.rst |
-| Top DRC, LVS, antennas | clean | trial: routing clean, DRC not finished | runs/top-on-routed-partition.rst |
+| Top setup at 7.14 ns, slow corner | 0 | -1.514 ns, 60 endpoints | runs/top-route.rst |
+| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-route.rst |
+| Top DRC, LVS, antennas | clean | clean (partitions as black boxes, density not checked) | runs/top-route.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
-| Channels between partitions | at most 40 um | 37.8 um | runs/top-on-routed-partition.rst |
+| Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
-| Static IR drop per rail, top | at most 1.0% | trial: 0.16%, the top's own current only | runs/top-on-routed-partition.rst |
-| Flat timing, budgets in all four contexts | clean | trial: func setup -0.090 ns, hold -0.164 ns, shift hold budgets short by up to 0.243 ns | runs/own-checks.rst |
+| Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-route.rst |
+| Flat timing, budgets in all four contexts | clean | func setup -1.514 ns, hold -0.056 ns, output hold budgets short by up to 0.178 ns | runs/own-checks.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
-| Top cells (estimate) | about 13,000 | 11,380 after synthesis | runs/top-trial-placement.rst |
+| Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
 
 The partition's cell count is 1.8 times its estimate with `LANES = 1`, the
@@ -73,17 +71,21 @@ changed.
 
 Closed: specification, reference model, RTL of both levels (frozen), both
 benches with mutants and coverage in CI, constraints for both modes, the
-partition's route to GDS with its whole sign-off run passing, and the own
-scripts (scan shift, four-state, flat timing, targets), each seen to fail
-on a bad input.
+partition's route to GDS with its whole sign-off run passing, the top's
+route to GDS with DRC, LVS, IR drop, clocks and electrical checks passing,
+the scan shift of both levels' routed netlists, the targets on routed data,
+and the own scripts (scan shift, four-state, flat timing, targets), each
+seen to fail on a bad input.
 
-Open, each in signoff/pending with its figure: the top's route and whole
-sign-off run on the current partition (the trial's misses are in
-runs/top-on-routed-partition.rst), flat timing, the top's scan shift and the
-targets script on routed data, and the ECO. The partition's views changed
-with its fix stage (runs/partition-route.rst), so the top is rebuilt on
-them next. `make signoff` has not yet run from a clean checkout in one go.
-Its stages have run one by one from the commits named in the run records.
+Open, each in signoff/pending with its figure: the top's setup on the
+merge loop, and flat timing (the same loop, and a partition-output hold gap
+between the flat netlist and the partition's timing view). The placement
+now holds the merge to the spine's middle, which met the loop at global
+route, and the top is routed again with it next. The ECO has not started.
+`make signoff` has not yet run from a clean checkout in one go. One such run
+rebuilt the partition byte for byte and was stopped in the top's repair
+rounds (runs/top-route.rst). The other stages have run one by one from the
+commits named in the run records.
 
 ## Running
 
