@@ -65,6 +65,13 @@ and the layout density not checked. Hold is +0.033 ns at fast, the IR drop
 port-register skew are within their limits. The run's figures are in
 runs/signoff.csv.
 
+With those rows removed, ``signoff run signoff/fcg_top.toml`` on the same
+database compared its figures with the recorded ones and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fcg_top (not signed off): 30 passed; open: slack; not applicable: frozen, rebuilt, faults
+
 Setup
 -----
 

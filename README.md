@@ -17,7 +17,7 @@ The design is not signed off. The partition is routed to GDS and its whole
 sign-off run says SIGNOFF PASS. The top is routed to GDS on the signed-off
 partition's views, and its whole sign-off run in both modes passes every
 check except setup, which misses by 1.514 ns on the merge's round-robin loop
-(runs/top-route.rst). The RTL is frozen.
+(`SIGNOFF OPEN fcg_top`, runs/top-route.rst). The RTL is frozen.
 
 ## Documents
 
