@@ -32,9 +32,12 @@ on routed data follow it.
      - ``build/fcg_top/3_place.odb``: all passed
      - a copy with ``u_part2`` in R0: ``u_part2 is R0, expected MY``
 
-The flat-timing check does not yet join a partition's own parasitic stub onto
-the top's net where a net crosses the partition edge (525 drivers), and says so
-in a note.
+Those first flat-timing runs read each level's SPEF on its own. The timer
+keys a net's parasitics on the top-level net, and the top's SPEF has no leaf
+driver on a net that crosses a partition edge, so those nets (537 drivers)
+were timed with no wire at all. The check now joins each partition's port net
+into the top net first (``scripts/stitch_spef.py``), and fails on any driver
+with parasitics on none or part of its net.
 
 Runs on routed data
 -------------------
@@ -57,5 +60,7 @@ Runs on routed data
      - the routed partition and the routed top of runs/top-route.rst, with both levels' sign-off reports: all passed. Start utilization 55.94%, aspect 1.532, both channels 37.80 um, IR drop 0.06% + 0.24% = 0.30%, port-register skew 0.245 ns (partition) and 0.414 ns (top)
    * - ``flat-timing``
      - the same two netlists with signoff's extraction of each level: func setup -1.514 ns (60 endpoints, the merge loop of runs/top-route.rst), func and shift hold -0.056 ns at fast on ``u_part1`` ``cfg_rdata[6]`` into ``u_cfg_master.rdata_seen[38]`` and -0.031 ns on ``u_part2`` ``out_q[2]``, and the partition output hold budgets short by 0.086 to 0.178 ns in every placement. The top's own sign-off run, which sees the partition through its fast timing view, reads hold +0.033 ns. Part of that gap can be the partition-side stub that this check leaves off the crossing nets (note above), which makes its hold figures pessimistic, so the gap is not yet explained
+   * - ``flat-timing``
+     - the same inputs with the crossing nets joined: func and shift hold +0.033 ns at fast, equal to the top's own sign-off run, so the earlier gap was the missing wire of the crossing nets (``u_part1`` ``cfg_rdata[6]`` carries 0.28 pF of top wire). Func setup -1.514 ns as before. Budgets: partition output hold short by 0.039 to 0.089 ns in every placement (``cfg_done``, ``out_*``), and ``u_part1`` ``scan_out[0]`` short of its func setup budget by 0.444 ns, a 2.3 mm top route to the north edge that the unjoined run had timed without wire. Bad inputs: a partition SPEF without the net of ``cfg_rdata[6]`` stops the join with ``no net on port cfg_rdata[6] of u_part3``, and a session on the unjoined top SPEF prints ``partial 537``, which the script fails
    * - ``feed_points.tcl``
      - the generator of the IR feed lists: 551 vias a rail onto ``u_part1``, and 120 and 118 strap ends on the top. An unknown kind, a missing instance and a database without supply nets each stop it with exit code 1

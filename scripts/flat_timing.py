@@ -12,6 +12,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "flat_timing.tcl"
+STITCH = ROOT / "scripts" / "stitch_spef.py"
 CORNERS = ("slow", "fast")
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 
@@ -30,6 +31,10 @@ LINE = {
 }
 
 
+def stitched_spef(arguments, corner):
+    return pathlib.Path(arguments.out) / f"fcg_top_{corner}_stitched.spef"
+
+
 def run_session(arguments, mode, corner):
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_CLOCKS=arguments.clocks,
@@ -37,7 +42,7 @@ def run_session(arguments, mode, corner):
                        FLAT_REPORTS=str(pathlib.Path(arguments.out) / f"{mode}_{corner}"),
                        PARTITION_NETLIST=arguments.partition_netlist, TOP_NETLIST=arguments.top_netlist,
                        PARTITION_SPEF=getattr(arguments, f"partition_spef_{corner}"),
-                       TOP_SPEF=getattr(arguments, f"top_spef_{corner}"))
+                       TOP_SPEF=str(stitched_spef(arguments, corner)))
     log = pathlib.Path(arguments.out) / f"{mode}_{corner}.log"
     started = time.monotonic()
     try:
@@ -81,6 +86,22 @@ def main():
     pathlib.Path(arguments.out).mkdir(parents=True, exist_ok=True)
     print(f"flat-timing: {arguments.partition_netlist} in {arguments.top_netlist}, clocks {arguments.clocks}")
 
+    # A net that crosses a partition edge is driven from one level and loaded in the other, and the timer
+    # keys its parasitics on the top net. Each level's SPEF alone leaves such nets bare, so the partition's
+    # port nets are joined into the top's.
+    for corner in CORNERS:
+        result = subprocess.run([sys.executable, str(STITCH), "--top", getattr(arguments, f"top_spef_{corner}"),
+                                 "--partition", getattr(arguments, f"partition_spef_{corner}"),
+                                 "--out", str(stitched_spef(arguments, corner))],
+                                capture_output=True, text=True)
+        print(f"  {corner} {(result.stdout + result.stderr).strip()}")
+        if result.returncode != 0:
+            failures.append(f"{corner}: the SPEFs could not be joined")
+    if failures:
+        for failure in failures:
+            print(f"flat-timing: FAIL {failure}")
+        sys.exit(1)
+
     # Sessions
     sessions = [(mode, corner) for mode in ("func", "shift") for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -98,7 +119,8 @@ def main():
             elif match := LINE["annotation"].match(line):
                 if int(match[3]):
                     failures.append(f"{mode}/{corner}: {match[3]} nets without parasitics")
-                print(f"  {mode}/{corner} note: {match[4]} drivers of nets that cross a partition edge have the top's parasitics only")
+                if int(match[4]):
+                    failures.append(f"{mode}/{corner}: {match[4]} drivers with parasitics on part of their net")
             elif match := LINE["slack"].match(line):
                 slacks.append((match[1], match[2], match[3], float(match[4]), float(match[5]), int(match[6]), seconds))
             elif match := LINE["margin"].match(line):

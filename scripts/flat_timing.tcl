@@ -54,11 +54,11 @@ foreach partition $partitions {
 }
 read_spef [readable [setting TOP_SPEF]]
 
-# A net that crosses a partition edge keeps the top's parasitics only, so the partition's own stub from
-# the pin to its first cell is left out. Such drivers are counted; a driver with no parasitics at all fails.
+# The top SPEF holds the crossing nets joined with the partition's port nets. A driver with parasitics
+# on none or part of its net fails.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
-set partial 0
+set partial ""
 set section ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
@@ -79,6 +79,9 @@ foreach line [split $annotation "\n"] {
       puts "note: no parasitics on the net of $name"
     }
   }
+}
+if {$section ne "partial"} {
+  error "report_parasitic_annotation gave no count of partially annotated drivers"
 }
 puts "annotation $mode $corner unannotated $unannotated partial $partial"
 
