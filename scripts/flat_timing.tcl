@@ -66,6 +66,14 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
     set section partial
     set partial $count
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    # Before the tree the clock nets are ideal, so their wires are never timed.
+    if {$clocks eq "ideal" && [get_ports -quiet $name] ne "" && $name in {clk ring_clk}} {
+      incr partial -1
+      puts "note: parasitics on part of the ideal clock net $name, which is not timed"
+    } else {
+      puts "note: parasitics on part of the net of $name"
+    }
   } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
     # Ports that drive nothing, such as scan inputs of chains not stitched yet, need no parasitics.
     set pin [get_pins -quiet $name]
