@@ -148,6 +148,16 @@ are estimates of what routing and the tree will leave.
      - 0 routing
      - 2115.36 x 3016.44 um die
 
+   * - `top-route-merge`_, clean checkout
+     - top
+     - GDS, whole sign-off run
+     - -0.208 (flow, final)
+     - -0.649
+     - +0.033
+     - 0
+     - 0 routing
+     - 2115.36 x 3016.44 um die
+
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
@@ -159,3 +169,4 @@ are estimates of what routing and the tree will leave.
 .. _top-route-attempt: top-route-attempt.rst
 .. _top-route-congestion: top-route-congestion.rst
 .. _top-route: top-route.rst
+.. _top-route-merge: top-route-merge.rst

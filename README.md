@@ -13,11 +13,12 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-The design is not signed off. The partition is routed to GDS and its whole
-sign-off run says SIGNOFF PASS. The top is routed to GDS on the signed-off
-partition's views, and its whole sign-off run in both modes passes every
-check except setup, which misses by 1.514 ns on the merge's round-robin loop
-(`SIGNOFF OPEN fcg_top`, runs/top-route.rst). The RTL is frozen.
+The design is not signed off. One `make signoff` from a clean checkout of
+commit 95bf57b built both levels to GDS and ran both sign-offs and the
+project's scripts (runs/top-route-merge.rst). The partition says SIGNOFF
+PASS. The top misses setup by 0.208 ns inside the path gain's multipliers,
+one clock pin's slew at the typical corner, and its recorded figures
+(`SIGNOFF FAIL fcg_top`). The RTL is frozen.
 
 ## Documents
 
@@ -50,14 +51,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | -1.514 ns, 60 endpoints | runs/top-route.rst |
-| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-route.rst |
-| Top DRC, LVS, antennas | clean | clean (partitions as black boxes, density not checked) | runs/top-route.rst |
+| Top setup at 7.14 ns, slow corner | 0 | -0.208 ns, 7 endpoints | runs/top-route-merge.rst |
+| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-route-merge.rst |
+| Top DRC, LVS, antennas | clean | clean (partitions as black boxes, density not checked) | runs/top-route-merge.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
 | Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-route.rst |
-| Flat timing, budgets in all four contexts | clean | func setup -1.514 ns, hold -0.056 ns, output hold budgets short by up to 0.178 ns | runs/own-checks.rst |
+| Flat timing, budgets in all four contexts | clean | func setup -0.208 ns (runs/top-route-merge.rst); with crossing nets joined, on the earlier top: hold +0.033 ns, output hold budgets short by up to 0.089 ns, `u_part1` `scan_out[0]` setup budget short by 0.444 ns | runs/own-checks.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
@@ -77,15 +78,14 @@ the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-Open, each in signoff/pending with its figure: the top's setup on the
-merge loop, and flat timing (the same loop, and a partition-output hold gap
-between the flat netlist and the partition's timing view). The placement
-now holds the merge to the spine's middle, which met the loop at global
-route, and the top is routed again with it next. The ECO has not started.
-`make signoff` has not yet run from a clean checkout in one go. One such run
-rebuilt the partition byte for byte and was stopped in the top's repair
-rounds (runs/top-route.rst). The other stages have run one by one from the
-commits named in the run records.
+Open, each in signoff/pending with its figure: the top's setup inside the
+gain's multipliers, one clock pin's slew, its sign-off record, and flat
+timing (the gain paths and the partition output hold budgets). The top's
+repair rounds now time the partition ports by their budget
+(flow/fcg_top/budget.tcl, after the clean-checkout run). One such round
+brought the budget hold from -0.176 to -0.017 ns, but its route took over
+two hours, and that flow has no final database yet. The ECO has not
+started.
 
 ## Running
 
