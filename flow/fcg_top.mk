@@ -119,35 +119,21 @@ TOP_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|L
 
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
-# Budget reference of the partition
-# The repair rounds time the partition ports by the partition's budget, which
-# counts from one register's clock arrival inside the partition.
-$(TOP_BUILD)/partition_clock.txt: $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef \
-		flow/fcg_top/partition_clock.tcl flow/fcg_top/partition_views.sdc
-	$(call guarded,PARTITION_ODB=$(abspath $<) PARTITION_SPEF=$(abspath $(PARTITION_BUILD)/final.spef) \
-		PARTITION_LIBS_SLOW="$(TOP_STDCELL_slow) $(TOP_SRAM_slow)" PARTITION_LIBS_FAST="$(TOP_STDCELL_fast) $(TOP_SRAM_fast)" \
-		VIEW_SDC=$(abspath flow/fcg_top/partition_views.sdc) CLOCK_OUT=$(abspath $@) \
-		$(TOP_OPENROAD) flow/fcg_top/partition_clock.tcl)
-
 # Repair on extracted parasitics, two rounds, as in the partition
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
 	$(call guarded,ROUTED_STAGE=5_2_route $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON) \
-		flow/fcg_top/budget.tcl $(TOP_BUILD)/partition_clock.txt
-	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) \
-		$(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_3_eco.log flow/fcg_top/eco.tcl)
 
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
 	$(call guarded,ROUTED_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON) \
-		flow/fcg_top/budget.tcl $(TOP_BUILD)/partition_clock.txt
-	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) \
-		$(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/final.tcl $(TOP_COMMON)

@@ -88,11 +88,11 @@ setup share by 0.444 ns. The top's own runs time the partitions through
 their views, which carry the partition's own clock-to-output, so no repair
 saw either miss.
 
-The repair rounds now time every partition port by its budget instead
-(flow/fcg_top/budget.tcl). The clock-to-output arcs and the input checks of
+A trial timed every partition port by its budget in the repair rounds
+(commit 8cd4d41, taken out again after this run). The clock-to-output arcs and the input checks of
 the four instances are assigned the budget's values, counted from the clock
 arrival at the partition's reference register, which
-flow/fcg_top/partition_clock.tcl measures on the routed partition (2.109 ns
+a separate session measured on the routed partition (2.109 ns
 late at slow, 0.811 ns early at fast, from its clk pin). The repair then
 holds the top to its own share, as flat timing does. The working build ran
 that flow on the same detailed-route database:
@@ -122,8 +122,20 @@ that flow on the same detailed-route database:
 
 One round brought the budget hold from -0.176 to -0.017 ns, but its
 detailed route took 2 h 20 min on 4 threads, against about 35 minutes
-without the budgets. The second round had not finished when the session
-ended, so this flow has no final database, sign-off run or flat-timing
-result yet. Setup on the inputs ``scan_in`` of ``u_part1`` stayed 0.197 ns
-short of the budget in the round (RSZ-0062), and the output route of
-``scan_out[0]`` was not yet checked.
+without the budgets. The second round ran to the final database in the
+working build: hold at fast +0.000 ns on the views, but setup at slow
+-1.428 ns (TNS -6.9), on the configuration bridge's read-data select and
+the gain's multipliers, against -0.208 ns without the budgets:
+
+.. code-block:: text
+
+   -1.43 u_cfg_bridge.access_addr[13]$_DFF_P_ -> u_cfg_bridge.response_rdata[20]$_DFF_P_
+   -0.77 u_gain.lookup_gain[14]$_DFF_P_ -> u_gain.i_high[18]$_DFF_P_
+   -0.57 u_gain.lookup_gain[2]$_DFF_P_ -> u_gain.q_low[19]$_DFF_P_
+
+The hold buffers and the 2,450 rerouted nets crowd the spine, and the
+rerouted setup paths came back longer. The budget timing was therefore
+taken out of the repair rounds again, so that make gives the clean run's
+result. Meeting the output hold budgets needs the buffers placed before
+detailed routing, in the tree stage's repair, which was not tried. Flat
+timing and sign-off were not run on this database.

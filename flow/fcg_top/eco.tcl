@@ -1,7 +1,6 @@
 # Timing repair on the routed top, with extracted parasitics
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
 open_stage $stage.odb
@@ -11,8 +10,6 @@ set block [ord::get_db_block]
 # session, the repair stops on a mixed state (EST-0104).
 read_routed_parasitics $build/$stage.spef
 report_stage ${stage}_before_repair
-time_partitions_by_budget $::env(PARTITION_CLOCK)
-report_stage ${stage}_budget
 
 # Every net's pins and their places, to find the nets that repair touches
 proc net_pins {} {

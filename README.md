@@ -80,12 +80,11 @@ seen to fail on a bad input.
 
 Open, each in signoff/pending with its figure: the top's setup inside the
 gain's multipliers, one clock pin's slew, its sign-off record, and flat
-timing (the gain paths and the partition output hold budgets). The top's
-repair rounds now time the partition ports by their budget
-(flow/fcg_top/budget.tcl, after the clean-checkout run). One such round
-brought the budget hold from -0.176 to -0.017 ns, but its route took over
-two hours, and that flow has no final database yet. The ECO has not
-started.
+timing (the gain paths and the partition output hold budgets). A trial that
+timed the partition ports by their budget in the top's repair rounds met
+the output hold budgets on the views' terms but left setup at -1.428 ns
+after two slow reroutes, and was taken out again (runs/top-route-merge.rst).
+The ECO has not started.
 
 ## Running
 
