@@ -99,11 +99,25 @@ TOP_COMMON = flow/fcg_top/setup.tcl $(TOP_SDC)
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/fcg_top/cts.tcl $(TOP_COMMON) $(PARTITION_VIEW_FILES)
-	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/fcg_top/cts.tcl)
+# Budget reference of the partition
+# The repairs ahead of detailed routing time the partition ports by the
+# partition's budget, which counts from one register's clock arrival inside it.
+TOP_BUDGET = flow/fcg_top/budget.tcl $(TOP_BUILD)/partition_clock.txt
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/fcg_top/global_route.tcl $(TOP_COMMON)
-	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_grt.log flow/fcg_top/global_route.tcl)
+$(TOP_BUILD)/partition_clock.txt: $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef \
+		flow/fcg_top/partition_clock.tcl flow/fcg_top/partition_views.sdc
+	$(call guarded,mkdir -p $(TOP_BUILD) && PARTITION_ODB=$(abspath $<) PARTITION_SPEF=$(abspath $(PARTITION_BUILD)/final.spef) \
+		PARTITION_LIBS_SLOW="$(TOP_STDCELL_slow) $(TOP_SRAM_slow)" PARTITION_LIBS_FAST="$(TOP_STDCELL_fast) $(TOP_SRAM_fast)" \
+		VIEW_SDC=$(abspath flow/fcg_top/partition_views.sdc) CLOCK_OUT=$(abspath $@) \
+		$(TOP_OPENROAD) flow/fcg_top/partition_clock.tcl)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/fcg_top/cts.tcl $(TOP_COMMON) $(PARTITION_VIEW_FILES) $(TOP_BUDGET)
+	$(call guarded,PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) $(TOP_STAGE_ENV) \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/fcg_top/cts.tcl)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/fcg_top/global_route.tcl $(TOP_COMMON) $(TOP_BUDGET)
+	$(call guarded,PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) $(TOP_STAGE_ENV) \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_grt.log flow/fcg_top/global_route.tcl)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/fcg_top/detail_route.tcl $(TOP_COMMON)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_route.log flow/fcg_top/detail_route.tcl)

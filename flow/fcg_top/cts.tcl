@@ -1,6 +1,7 @@
 # Top clock tree and timing repair after it
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/budget.tcl
 open_stage 3_place.odb
 
 set block [ord::get_db_block]
@@ -126,8 +127,17 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # Timing repair
+# The partition ports are timed by their budget, so that the top side meets
+# its own share as flat timing checks it. Hold buffers on the partition
+# outputs go in here, before any wire is routed. Added in the rounds after
+# detailed routing, the same 240 buffers took 2,450 nets and two hours of
+# rerouting and cost 1.2 ns of setup in the spine.
+time_partitions_by_budget $::env(PARTITION_CLOCK)
+report_stage cts_budget
 operating_mode
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.05
 detailed_placement

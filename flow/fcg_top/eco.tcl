@@ -27,14 +27,62 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+global_route -start_incremental
+
+# Far clock sinks
+# A register far from the rest of its clock leaf keeps a long wire behind
+# the leaf driver. One receive-FIFO register sat 900 um from its leaf's
+# driver and saw 181 ps of clock slew at the typical corner, against
+# 150 ps. Registers and clock gates more than 500 um from their driver get
+# a buf_8 of their own beside them. Tree buffers and the partitions' pins
+# keep their longer wires, and the few registers 300 to 500 um out stay on
+# their leaf, because a buffer moves their clock by about 0.1 ns.
+set reach [expr {500 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set xs {}
+  set ys {}
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {![$sink isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_far -net_name clk_far_net
+  incr split
+}
+puts "clock leaves split: $split"
 
 # Repair
 # Slew and capacitance keep a margin for the wires that the router draws
 # again, and setup and hold one for the detours of the rerouted nets.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 operating_mode
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 operating_mode

@@ -1,6 +1,7 @@
 # Top antenna cells at the partitions and global routing
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 open_stage 4_cts.odb
 
@@ -88,12 +89,16 @@ estimate_parasitics -global_routing
 report_clocks 5_1_grt_levelled
 
 # Repair on routed wires
+# As after the tree, the partition ports are timed by their budget.
+time_partitions_by_budget $::env(PARTITION_CLOCK)
 # The margins cover the step to extracted wires. With 0.03 ns, hold on the
 # partitions' outputs was 0.06 ns short after extraction, and nets from a
 # weak gate 800 um along a channel went past the slew limit.
 repair_design -slew_margin 30 -cap_margin 20
 operating_mode
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 global_route -start_incremental
@@ -101,9 +106,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # Second setup pass
-# The first pass strings unit buffers into chains of up to 22 in the gain's
-# multipliers, all at one spot. Legalizing spreads them out, and those paths
-# then missed setup by 0.31 ns. This pass sizes and swaps only. The few ps
+# Legalizing after the hold repair moves cells, and this pass sizes and
+# swaps only, since buffering strings chains again. The few ps
 # of hold that it can cost are left to the repair rounds on extracted
 # parasitics, because a hold pass here, with setup still short on a few
 # paths, found no move that it could keep and ran 45 minutes without an end.

@@ -58,42 +58,13 @@ while {[llength $ring_nets]} {
 }
 puts "ring side: $ring_cells cells in the north [format %.0f $ring_depth] um of the spine"
 
-# Merge
-# The merge picks one of the four receive FIFOs by their counts, and its pop
-# moves that FIFO's count in the same cycle. Left free, the placer put the
-# merge beside the south pin band, so that this loop crossed the spine twice,
-# about 1,100 um each way, and missed setup by 1.5 ns once routed. The merge
-# and every FIFO's count and read pointer are held within 60 um of the
-# spine's middle, where their 5,600 um2 of cells fill about a quarter of the
-# rows. The global placer keeps every other cell out of a region, so this
-# one is kept small, and it is removed before the first repair.
-set north_edge [[[$block findInst u_part0] getBBox] yMin]
-set south_edge [[[$block findInst u_part1] getBBox] yMax]
-set merge_middle [expr {($north_edge + $south_edge) / 2.0 / $dbu}]
-set merge_reach 60.0
-set merge_prefixes {u_merge.}
-foreach part {0 1 2 3} {
-  lappend merge_prefixes "g_rx\\\[$part\\\].u_rx_fifo.count" "g_rx\\\[$part\\\].u_rx_fifo.read_pointer"
-}
-
-# Synthesis keeps the module path only in the names of registers and
-# instantiated cells. A gate joins the region when every register that
-# reaches it is in the region, so the merge's own logic goes with it and
-# the FIFOs' read multiplexers, which the storage also reaches, stay free.
-set in_merge [dict create]
-foreach prefix $merge_prefixes {
-  set matched 0
-  foreach inst [$block getInsts] {
-    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
-      dict set in_merge [$inst getName] 1
-      incr matched
-    }
-  }
-  if {$matched == 0} {
-    error "merge region: no cell name starts with $prefix"
-  }
-}
-
+# Bands of the spine
+# A band holds the cells named by its prefixes and every gate that only they
+# reach. Synthesis keeps the module path only in the names of registers and
+# instantiated cells, so a gate joins the band when every register that
+# reaches it is in the band. The global placer keeps every other cell out of
+# a region, so a band is kept small, and it is removed before the first
+# repair.
 proc fanout_cells {net} {
   set cells {}
   if {$net ne "NULL"} {
@@ -106,68 +77,107 @@ proc fanout_cells {net} {
   return $cells
 }
 
-set work {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
-    set label [dict exists $in_merge [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach cell [fanout_cells [$iterm getNet]] {
-          lappend work $cell $label
+proc band {name prefixes x_low y_low x_high y_high} {
+  global block dbu
+  set members [dict create]
+  foreach prefix $prefixes {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        dict set members [$inst getName] 1
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      error "$name band: no cell name starts with $prefix"
+    }
+  }
+
+  set work {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      set label [dict exists $members [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          foreach cell [fanout_cells [$iterm getNet]] {
+            lappend work $cell $label
+          }
         }
       }
     }
   }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach cell [fanout_cells [$bterm getNet]] {
-      lappend work $cell 0
-    }
-  }
-}
-
-set reached [dict create]
-for {set index 0} {$index < [llength $work]} {incr index 2} {
-  set inst [lindex $work $index]
-  set label [lindex $work [expr {$index + 1}]]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
-    continue
-  }
-  set name [$inst getName]
-  if {[dict exists $reached $name] && $label in [dict get $reached $name]} {
-    continue
-  }
-  dict lappend reached $name $label
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach cell [fanout_cells [$iterm getNet]] {
-        lappend work $cell $label
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach cell [fanout_cells [$bterm getNet]] {
+        lappend work $cell 0
       }
     }
   }
-}
-dict for {name labels} $reached {
-  if {$labels eq "1"} {
-    dict set in_merge $name 1
+
+  set reached [dict create]
+  for {set index 0} {$index < [llength $work]} {incr index 2} {
+    set inst [lindex $work $index]
+    set label [lindex $work [expr {$index + 1}]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set cell [$inst getName]
+    if {[dict exists $reached $cell] && $label in [dict get $reached $cell]} {
+      continue
+    }
+    dict lappend reached $cell $label
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach sink [fanout_cells [$iterm getNet]] {
+          lappend work $sink $label
+        }
+      }
+    }
   }
+  dict for {cell labels} $reached {
+    if {$labels eq "1"} {
+      dict set members $cell 1
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  dict for {cell member} $members {
+    set inst [$block findInst $cell]
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set band_area [expr {($x_high - $x_low) * ($y_high - $y_low)}]
+  puts [format "%s band: %d cells, %.0f um2, %.0f%% of x = %.1f to %.1f um, y = %.1f to %.1f um" \
+    $name [dict size $members] $area [expr {100.0 * $area / $band_area}] $x_low $x_high $y_low $y_high]
+  return [list $group $region]
 }
 
-set merge_region [odb::dbRegion_create $block merge]
-odb::dbBox_create $merge_region $spine_west [expr {round(($merge_middle - $merge_reach) * $dbu)}] \
-  $spine_east [expr {round(($merge_middle + $merge_reach) * $dbu)}]
-set merge_group [odb::dbGroup_create $merge_region merge]
-set merge_area 0.0
-dict for {name member} $in_merge {
-  set inst [$block findInst $name]
-  $merge_group addInst $inst
-  set master [$inst getMaster]
-  set merge_area [expr {$merge_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+# Merge
+# The merge picks one of the four receive FIFOs by their counts, and its pop
+# moves that FIFO's count in the same cycle. Left free, the placer put the
+# merge beside the south pin band, so that this loop crossed the spine twice,
+# about 1,100 um each way, and missed setup by 1.5 ns once routed. The merge
+# and every FIFO's count and read pointer are held within 60 um of the
+# spine's middle. The FIFOs' read multiplexers, which the storage also
+# reaches, stay free.
+set north_edge [[[$block findInst u_part0] getBBox] yMin]
+set south_edge [[[$block findInst u_part1] getBBox] yMax]
+set spine_middle_y [expr {($north_edge + $south_edge) / 2.0 / $dbu}]
+set merge_reach 60.0
+set merge_prefixes {u_merge.}
+foreach part {0 1 2 3} {
+  lappend merge_prefixes "g_rx\\\[$part\\\].u_rx_fifo.count" "g_rx\\\[$part\\\].u_rx_fifo.read_pointer"
 }
-puts [format "merge: %d cells, %.0f um2, within %.0f um of y = %.1f um" \
-  [dict size $in_merge] $merge_area $merge_reach $merge_middle]
+set spine_x [list [expr {$spine_west / double($dbu)}] [expr {$spine_east / double($dbu)}]]
+set bands [list [band merge $merge_prefixes [lindex $spine_x 0] [expr {$spine_middle_y - $merge_reach}] \
+  [lindex $spine_x 1] [expr {$spine_middle_y + $merge_reach}]]]
 
 # Global placement
 # The ports were placed with the floorplan and stay where they are. Every
@@ -179,8 +189,11 @@ puts [format "merge: %d cells, %.0f um2, within %.0f um of y = %.1f um" \
 # bands.
 global_placement -timing_driven -routability_driven -density 0.68
 
-odb::dbGroup_destroy $merge_group
-odb::dbRegion_destroy $merge_region
+foreach band $bands {
+  lassign $band group region
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 source [file dirname [info script]]/scan.tcl
 

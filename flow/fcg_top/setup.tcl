@@ -341,3 +341,44 @@ proc balance_partitions {parasitics} {
       [mean_clock_arrival clk $corner] [partition_arrival $corner]]
   }
 }
+
+# Setup repair strings chains of up to 26 unit buffers, one load each and
+# all at one spot, into the gain's multipliers, and then reports the paths
+# through them as the ones that it could not repair (2.6 ns on one path
+# after the tree). Every rebuffer cell within 5 um of the rebuffer cell that
+# drives it or that it drives is removed, and a second pass may only
+# resize. Repeaters along a long wire stand farther apart and stay.
+# remove_buffers with no names would strip every buffer, the clock tree too,
+# so it runs only with a list.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend neighbours [$driver getInst]
+    }
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend neighbours [$load getInst]
+      }
+    }
+    lassign [$inst getLocation] x y
+    foreach other $neighbours {
+      lassign [$other getLocation] other_x other_y
+      if {[string match rebuffer* [$other getName]] && abs($other_x - $x) + abs($other_y - $y) <= $reach} {
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  puts "rebuffer chains: [llength $names] buffers removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
