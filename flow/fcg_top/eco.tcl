@@ -1,6 +1,7 @@
 # Timing repair on the routed top, with extracted parasitics
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
 open_stage $stage.odb
@@ -85,6 +86,17 @@ remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
+
+# Partition budgets
+# The views carry the partition's own clock-to-output, so the hold repair
+# above leaves the top side of a partition output short of its budget where
+# the global-route repair could not keep its setup margin. The few that are
+# left get their buffers here, on budget timing, which then also stands for
+# the last setup pass. The reference arrival is the partition clock file of
+# the tree stage, so a change to it reruns every stage from the tree on.
+time_partitions_by_budget $build/partition_clock.txt
+report_stage ${stage}_budget
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 operating_mode
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering
 scan_free
