@@ -64,3 +64,7 @@ Runs on routed data
      - the same inputs with the crossing nets joined: func and shift hold +0.033 ns at fast, equal to the top's own sign-off run, so the earlier gap was the missing wire of the crossing nets (``u_part1`` ``cfg_rdata[6]`` carries 0.28 pF of top wire). Func setup -1.514 ns as before. Budgets: partition output hold short by 0.039 to 0.089 ns in every placement (``cfg_done``, ``out_*``), and ``u_part1`` ``scan_out[0]`` short of its func setup budget by 0.444 ns, a 2.3 mm top route to the north edge that the unjoined run had timed without wire. Bad inputs: a partition SPEF without the net of ``cfg_rdata[6]`` stops the join with ``no net on port cfg_rdata[6] of u_part3``, and a session on the unjoined top SPEF prints ``partial 537``, which the script fails
    * - ``feed_points.tcl``
      - the generator of the IR feed lists: 551 vias a rail onto ``u_part1``, and 120 and 118 strap ends on the top. An unknown kind, a missing instance and a database without supply nets each stop it with exit code 1
+   * - ``flat-timing``
+     - the routed top of runs/top-budget-tree.rst, whose repairs before routing time the partition ports by their budget, with signoff's extraction of each level, joined: func setup -0.996 ns (21 endpoints, the gain lookup), func and shift hold +0.033 ns, shift setup +5.855 ns. Every partition budget is met in all four placements (output hold +0.168 ns at least) except ``u_part0`` ``scan_out[1]``, 0.027 ns short of its func setup budget
+   * - ``scan-shift``, ``four-state``, ``targets``
+     - the same build: ``pass fcg_top, 10 chains intact``, ``pass fcg_partition, 2 chains intact``, 0 unknown values at both levels, and all targets passed with port-register skew 0.245 ns (partition) and 0.195 ns (top)

@@ -157,6 +157,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0 routing
      - 2115.36 x 3016.44 um die
+   * - `top-budget-tree`_, budgets before routing
+     - top
+     - GDS, whole sign-off run
+     - -0.996 (flow, final)
+     - -7.165
+     - +0.033
+     - 0
+     - 0 routing, 1 antenna net
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
@@ -170,3 +179,4 @@ are estimates of what routing and the tree will leave.
 .. _top-route-congestion: top-route-congestion.rst
 .. _top-route: top-route.rst
 .. _top-route-merge: top-route-merge.rst
+.. _top-budget-tree: top-budget-tree.rst

@@ -1,0 +1,110 @@
+Top with the budgets repaired before routing
+============================================
+
+The partition and the top were rebuilt in an empty build folder, the
+partition on 8 threads and the top on 4. The partition came out as before
+and passed its whole sign-off run again. This record covers the top's flow
+changes of commit 4437ba9 and the trials that led to them. Every figure in
+the trial tables was read at the stage named, with the flow's own reports
+(``build/fcg_top/reports``).
+
+Causes
+------
+
+Three things kept the top from closing in the clean-checkout run
+(runs/top-route-merge.rst):
+
+- The repair after the tree put chains of up to 26 ``sg13g2_buf_1``, each
+  with one load and all at one spot, into the gain's multipliers and then
+  reported those paths as the ones it could not repair. On one path the
+  chain alone was 2.6 ns:
+
+  .. code-block:: text
+
+     7.40 ^ _09030_/Y (sg13g2_nor2b_1)
+     7.56 ^ rebuffer8424/X (sg13g2_buf_1)
+     ...                                     (24 more, 0.10 ns each)
+    10.04 ^ rebuffer8394/X (sg13g2_buf_1)
+    10.47 ^ u_gain.i_low[9]$_DFF_P_/D
+    -0.27   slack (VIOLATED)
+
+- The top's repairs time the partitions through their views, which carry
+  the partition's real clock-to-output, so nothing before flat timing saw
+  the partition outputs miss their hold share or ``scan_out`` miss its setup
+  share.
+
+- One receive-FIFO register (``g_rx[1].u_rx_fifo.arrived_word[18]``) sat
+  900 um from the driver of its clock leaf, which gave it 181 ps of clock
+  slew at the typical corner.
+
+Fixes
+-----
+
+- After each first setup pass (tree, global route, repair rounds), every
+  ``rebuffer`` cell within 5 um of another one that drives it or that it
+  drives is removed, and a second pass may only resize
+  (``remove_rebuffer_chains`` in flow/fcg_top/setup.tcl). Repeaters along a
+  long wire stand farther apart and stay.
+- The tree stage and the global-route stage time every partition port by the
+  budget (flow/fcg_top/budget.tcl), so the hold buffers on the partition
+  outputs go in before any wire is routed. The repair rounds after detailed
+  routing do the same, after their own hold pass, for what is left.
+- The repair rounds give a register more than 500 um from its clock driver a
+  ``sg13g2_buf_8`` of its own (three leaves in this run).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage (this run)
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - after the tree, budgets timed, before repair
+     - -0.349 (TNS -2.3)
+     - -0.353 (TNS -57.4)
+   * - after the tree, repaired
+     - -0.029
+     - +0.020
+   * - global route, repaired, budgets timed
+     - -0.190 (TNS -0.9)
+     - -0.141
+   * - detailed route, extracted (0 violations)
+     - -0.744 (TNS -10.3)
+     - -0.005
+   * - first repair round, extracted again
+     - -0.320 (TNS -1.4)
+     - +0.024
+   * - second repair round, final database
+     - -0.996 (TNS -7.2)
+     - +0.033
+
+Against the clean-checkout run, the detailed route read about the same
+(-0.755 ns there), and the first repair round no longer loses setup on
+the reroute (-1.597 ns there). The second round did. Its fanout repair put
+a ``sg13g2_buf_1`` behind a merge index bit, and after the reroute that
+buffer drives 0.18 pF with 1.15 ns of slew into the gain lookup
+multiplexer:
+
+.. code-block:: text
+
+   4.12 ^ u_merge.out_index[4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   5.07 ^ u_merge.out_index[4]$_DFF_P_/Q    cap 0.15  slew 0.92
+   6.18 ^ fanout9819/X (sg13g2_buf_1)       cap 0.18  slew 1.15
+  11.56 v u_gain.lookup_gain[13]$_DFF_P_/D
+  -1.00   slack (VIOLATED)
+
+A third round on extracted parasitics stopped at its first setup pass, with
+and without buffering, on a net that the second round had added:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'fanout9754/X' and net 'net9751' at grid (1112400, 2127600): found route
+   to 2 pins, expected 7
+
+It was taken out again, so the flow keeps two rounds and the final
+database is the second round's.
+

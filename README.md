@@ -13,12 +13,12 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-The design is not signed off. One `make signoff` from a clean checkout of
-commit 95bf57b built both levels to GDS and ran both sign-offs and the
-project's scripts (runs/top-route-merge.rst). The partition says SIGNOFF
-PASS. The top misses setup by 0.208 ns inside the path gain's multipliers,
-one clock pin's slew at the typical corner, and its recorded figures
-(`SIGNOFF FAIL fcg_top`). The RTL is frozen.
+The design is not signed off. The partition says SIGNOFF PASS. The top's
+latest build (runs/top-budget-tree.rst) meets hold, the partition hold
+budgets in all four placements and the clock-pin slew limit, but misses
+setup by 0.996 ns from the merge's index bits into the gain lookup, has one
+antenna net and one pin 5 fF over its capacitance limit (`SIGNOFF FAIL
+fcg_top`). The RTL is frozen.
 
 ## Documents
 
@@ -51,14 +51,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | -0.208 ns, 7 endpoints | runs/top-route-merge.rst |
-| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-route-merge.rst |
-| Top DRC, LVS, antennas | clean | clean (partitions as black boxes, density not checked) | runs/top-route-merge.rst |
+| Top setup at 7.14 ns, slow corner | 0 | -0.996 ns, 21 endpoints | runs/top-budget-tree.rst |
+| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-budget-tree.rst |
+| Top DRC, LVS, antennas | clean | DRC and LVS clean (partitions as black boxes, density not checked), 1 antenna net | runs/top-budget-tree.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
-| Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-route.rst |
-| Flat timing, budgets in all four contexts | clean | func setup -0.208 ns (runs/top-route-merge.rst); with crossing nets joined, on the earlier top: hold +0.033 ns, output hold budgets short by up to 0.089 ns, `u_part1` `scan_out[0]` setup budget short by 0.444 ns | runs/own-checks.rst |
+| Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-budget-tree.rst (`targets`) |
+| Flat timing, budgets in all four contexts | clean | func setup -0.996 ns, hold +0.033 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.027 ns short | runs/top-budget-tree.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
@@ -73,18 +73,20 @@ changed.
 Closed: specification, reference model, RTL of both levels (frozen), both
 benches with mutants and coverage in CI, constraints for both modes, the
 partition's route to GDS with its whole sign-off run passing, the top's
-route to GDS with DRC, LVS, IR drop, clocks and electrical checks passing,
+route to GDS with DRC, LVS, IR drop and clock checks passing,
 the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-Open, each in signoff/pending with its figure: the top's setup inside the
-gain's multipliers, one clock pin's slew, its sign-off record, and flat
-timing (the gain paths and the partition output hold budgets). A trial that
-timed the partition ports by their budget in the top's repair rounds met
-the output hold budgets on the views' terms but left setup at -1.428 ns
-after two slow reroutes, and was taken out again (runs/top-route-merge.rst).
-The ECO has not started.
+Open, each in signoff/pending with its figure: the top's setup from the
+merge index into the gain lookup, one antenna net and one capacitance pin
+at the top, and flat timing (the same setup paths and one scan output's
+setup budget). The top's repairs before routing now time the partition
+ports by their budget, which met every output hold budget, and remove the
+chains of unit buffers that setup repair strung into the gain's
+multipliers. The second repair round after routing then lost 0.68 ns on
+one rerouted fanout net (runs/top-budget-tree.rst). The ECO has not
+started.
 
 ## Running
 
