@@ -150,7 +150,16 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flo
 	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/final.tcl $(TOP_COMMON)
+# Drivers of slow edges sized up in place, after the second round
+$(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_4_extract.log \
+		flow/fcg_top/extract.tcl)
+
+$(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_size $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+		-log $(TOP_BUILD)/5_5_size.log flow/fcg_top/eco_size.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_5_size.odb flow/fcg_top/final.tcl $(TOP_COMMON)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/fcg_top/final.tcl)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

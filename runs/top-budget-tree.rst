@@ -108,3 +108,34 @@ and without buffering, on a net that the second round had added:
 It was taken out again, so the flow keeps two rounds and the final
 database is the second round's.
 
+
+Sizing stage after the second round
+-----------------------------------
+
+After that sign-off run, a last stage was added (flow/fcg_top/eco_size.tcl,
+``5_5_size``). On the second round's database with its extracted
+parasitics, every signal driver whose output edge is slower than 0.4 ns at
+the slow corner takes the next drive strength of its cell (784 drivers,
+among them the merge index fanout buffer). Only the sized cells may move,
+and their 1,881 nets are routed again, which the detailed router brought
+from 18,099 violations to 0 in its own iterations. The resizer's passes are
+not used there, because they stop on RSZ-0074.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - second repair round, extracted
+     - -0.996 (TNS -7.2)
+     - +0.033
+   * - sizing stage, extracted
+     - -0.201 (TNS -1.0)
+     - +0.031
+
+These two rows come from the flow's own extraction (flow/fcg_top/extract.tcl).
+One antenna net is still left after the stage's antenna passes. The final
+database, GDS, sign-off run and own scripts were not run on this stage in
+this session, so every sign-off figure above is still the second round's.

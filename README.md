@@ -85,8 +85,11 @@ setup budget). The top's repairs before routing now time the partition
 ports by their budget, which met every output hold budget, and remove the
 chains of unit buffers that setup repair strung into the gain's
 multipliers. The second repair round after routing then lost 0.68 ns on
-one rerouted fanout net (runs/top-budget-tree.rst). The ECO has not
-started.
+one rerouted fanout net (runs/top-budget-tree.rst). A sizing stage added
+after that sign-off run brings the extracted setup back to -0.201 ns
+(hold +0.031 ns). The final database and sign-off have not yet been run on
+it, so the figures in the table are still the second round's. The ECO has
+not started.
 
 ## Running
 
