@@ -166,6 +166,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0 routing, 1 antenna net
      - 2115.36 x 3016.44 um die
+   * - `top-budget-tree`_, sizing stage
+     - top
+     - GDS, whole sign-off run
+     - -0.201 (flow, final)
+     - -1.036
+     - +0.031
+     - 0
+     - 0 routing, 1 antenna net
+     - 2115.36 x 3016.44 um die
 
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst

@@ -135,7 +135,29 @@ not used there, because they stop on RSZ-0074.
      - -0.201 (TNS -1.0)
      - +0.031
 
-These two rows come from the flow's own extraction (flow/fcg_top/extract.tcl).
-One antenna net is still left after the stage's antenna passes. The final
-database, GDS, sign-off run and own scripts were not run on this stage in
-this session, so every sign-off figure above is still the second round's.
+The rows come from the flow's own extraction (flow/fcg_top/extract.tcl).
+``make top-final`` then built the final database and GDS from this stage
+(final setup -0.201 ns, hold +0.031 ns), and ``make signoff-top
+SIGNOFF_RECORD=--record`` and ``make flat-timing`` ran on it:
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.20147 ns,
+                     u_gain.lookup_gain[2]$_DFF_P_/Q to u_gain.q_low[21]$_DFF_P_/D;
+                     9 of 6200 endpoints miss, by 1.036 ns in all
+   OPEN  antenna     part_cfg_rdata[93] on Metal4 at hold9366/A (ratio 1226.43)
+   FAIL  electrical  nothing fails under the pending row fcg_top:electrical: remove the row
+
+The capacitance pin is gone and its pending row removed. Flat timing: func
+setup -0.201 ns, hold +0.031 ns, shift setup +5.861 ns, output hold budgets
++0.150 ns at least, and ``u_part0`` ``scan_out[1]`` 0.033 ns short of its
+func setup budget. Scan shift, four-state and targets were not run again on
+this database.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fcg_top (not signed off): 27 passed; failed: electrical;
+                open: antenna, slack
+
+DRC (636 s), LVS, IR drop, clocks and hold pass. ``electrical`` fails only
+on its stale pending row.

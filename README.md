@@ -15,10 +15,9 @@ merge and the per-tap path gain.
 
 The design is not signed off. The partition says SIGNOFF PASS. The top's
 latest build (runs/top-budget-tree.rst) meets hold, the partition hold
-budgets in all four placements and the clock-pin slew limit, but misses
-setup by 0.996 ns from the merge's index bits into the gain lookup, has one
-antenna net and one pin 5 fF over its capacitance limit (`SIGNOFF FAIL
-fcg_top`). The RTL is frozen.
+budgets in all four placements, the clock-pin slew limit and the electrical
+limits, but misses setup by 0.201 ns inside the gain's multipliers and has
+one antenna net. The RTL is frozen.
 
 ## Documents
 
@@ -51,14 +50,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | -0.996 ns, 21 endpoints | runs/top-budget-tree.rst |
-| Top hold, all corners | 0 | +0.033 ns (fast) | runs/top-budget-tree.rst |
+| Top setup at 7.14 ns, slow corner | 0 | -0.201 ns, 9 endpoints | runs/top-budget-tree.rst (sizing stage) |
+| Top hold, all corners | 0 | +0.031 ns (fast) | runs/top-budget-tree.rst (sizing stage) |
 | Top DRC, LVS, antennas | clean | DRC and LVS clean (partitions as black boxes, density not checked), 1 antenna net | runs/top-budget-tree.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
 | Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-budget-tree.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup -0.996 ns, hold +0.033 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.027 ns short | runs/top-budget-tree.rst |
+| Flat timing, budgets in all four contexts | clean | func setup -0.201 ns, hold +0.031 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.033 ns short | runs/top-budget-tree.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
@@ -78,18 +77,14 @@ the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-Open, each in signoff/pending with its figure: the top's setup from the
-merge index into the gain lookup, one antenna net and one capacitance pin
-at the top, and flat timing (the same setup paths and one scan output's
+Open, each in signoff/pending with its figure: the top's setup inside the
+gain's multipliers, one antenna net at the top, and flat timing (the same setup paths and one scan output's
 setup budget). The top's repairs before routing now time the partition
 ports by their budget, which met every output hold budget, and remove the
 chains of unit buffers that setup repair strung into the gain's
 multipliers. The second repair round after routing then lost 0.68 ns on
-one rerouted fanout net (runs/top-budget-tree.rst). A sizing stage added
-after that sign-off run brings the extracted setup back to -0.201 ns
-(hold +0.031 ns). The final database and sign-off have not yet been run on
-it, so the figures in the table are still the second round's. The ECO has
-not started.
+one rerouted fanout net, and a sizing stage after it brought setup back to
+-0.201 ns (runs/top-budget-tree.rst). The ECO has not started.
 
 ## Running
 
