@@ -30,6 +30,35 @@ foreach name $partitions {
   [[$block findInst $name] findITerm clk] disconnect
 }
 
+# Clock gates
+# The placer leaves a gate beside its enable logic, so a unit-drive gate
+# drives the whole wire to its registers. The gain's partial-product gate
+# sat 540 um from its registers, with 0.83 ns of slew on that wire, and its
+# branch came out 0.26 ns earlier than the lookup stage's once routed, which
+# was the gain's last setup miss. Each gate moves to the mean place of the
+# registers that it clocks, and the enable wire takes the distance instead.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr gates
+  }
+}
+puts "clock gates moved to their registers: $gates"
+detailed_placement
+
 # Clock trunk
 # clk enters at the east channel mouth. A root buffer at the spine centre,
 # equidistant from the four partitions' clock pins, drives the whole tree,

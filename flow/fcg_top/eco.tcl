@@ -100,6 +100,7 @@ repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 operating_mode
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering
 scan_free
+follow_partition_diodes
 detailed_placement
 check_placement -verbose
 
@@ -121,14 +122,6 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt
 
 # Detailed routing and antennas, as after global routing
-set route_args [list -output_drc $reports/$::env(ECO_STAGE)_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $reports/$::env(ECO_STAGE)_antennas.rpt
+route_with_antennas $::env(ECO_STAGE)
 
 write_db $build/$::env(ECO_STAGE).odb

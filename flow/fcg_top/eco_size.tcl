@@ -94,14 +94,6 @@ foreach inst [$block getInsts] {
 puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt
 
-set route_args [list -output_drc $reports/$::env(ECO_STAGE)_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $reports/$::env(ECO_STAGE)_antennas.rpt
+route_with_antennas $::env(ECO_STAGE)
 
 write_db $build/$::env(ECO_STAGE).odb

@@ -102,6 +102,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 global_route -start_incremental
+follow_partition_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

@@ -234,6 +234,24 @@ proc location_of {inst} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Useful skew
+# In the path gain, the step from the lookup registers to the partial
+# products holds a 16x8 multiply and the wire down the spine, while the
+# steps after it hold a 32-bit add and the rounding. On the routed top the
+# first missed setup by 0.2 ns, and the other two had 0.23 and 0.76 ns to
+# spare. The partial-product registers take their clock 0.25 ns after the
+# rest and the product registers 0.125 ns after, so the spare time moves
+# forward. Every other unit has an offset of 0.
+set clock_offsets {u_gain.u_partial_gate.u_cell 0.25 u_gain.u_product_gate.u_cell 0.125}
+
+proc clock_offset {unit} {
+  global clock_offsets
+  if {[dict exists $clock_offsets $unit]} {
+    return [dict get $clock_offsets $unit]
+  }
+  return 0.0
+}
+
 # Delays every unit of clk that is early at one corner toward the latest
 # unit, with chains of buf_4 of the given step. The ungated leaves first
 # share a chain ahead of the deepest tree buffer that they have in common,
@@ -241,7 +259,7 @@ proc location_of {inst} {
 proc level_clock {corner step parasitics} {
   set units [clock_units]
   set means [unit_arrivals $units $corner]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[lmap name [dict keys $means] {expr {[dict get $means $name] - [clock_offset $name]}}]]
 
   set ungated {}
   set gated_nets {}
@@ -282,7 +300,7 @@ proc level_clock {corner step parasitics} {
   set added 0
   dict for {name unit} $units {
     lassign $unit anchor loads
-    set stages [expr {int(($target - [dict get $means $name]) / $step + 0.5)}]
+    set stages [expr {int(($target + [clock_offset $name] - [dict get $means $name]) / $step + 0.5)}]
     delay_chain $loads [location_of $anchor] $stages
     incr added $stages
   }
@@ -381,4 +399,64 @@ proc remove_rebuffer_chains {} {
   if {[llength $names]} {
     remove_buffers {*}$names
   }
+}
+
+# Partition antennas after a repair
+# A diode that went in beside a gate driven by a partition output stays on
+# the partition's net when a repair puts a buffer ahead of that gate. The
+# net then keeps a stub to the old place: part_cfg_rdata[93] ran 650 um past
+# its new hold buffer to such a diode, and that buffer's input kept a Metal4
+# antenna ratio of 1226 through three rounds of repair_antennas. A diode
+# farther than 20 um from every gate of its net moves beside the nearest one.
+proc follow_partition_diodes {} {
+  set block [ord::get_db_block]
+  set near [expr {20 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match partition_antenna_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set distance ""
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      set master [$cell getMaster]
+      if {![$sink isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$cell getLocation] sink_x sink_y
+      set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance eq "" || $length < $distance} {
+        set nearest $cell
+        set distance $length
+      }
+    }
+    if {$nearest ne "" && $distance > $near} {
+      $inst setLocation {*}[$nearest getLocation]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "partition antennas moved to their gates: $moved"
+}
+
+# Detailed routing, then rounds of diodes while check_antennas finds a net.
+# Each round costs another pass of the router.
+proc route_with_antennas {stage} {
+  global reports
+  set route_args [list -output_drc $reports/${stage}_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file $reports/${stage}_antennas.rpt
 }
