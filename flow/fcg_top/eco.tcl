@@ -79,7 +79,36 @@ puts "clock leaves split: $split"
 # Repair
 # Slew and capacitance keep a margin for the wires that the router draws
 # again, and setup and hold one for the detours of the rerouted nets.
+# After routing, the only electrical misses are fanouts that the diodes of
+# the antenna rounds pushed past 8 (30 on one net).
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 repair_design -slew_margin 20 -cap_margin 20
+
+# A net that repair_design adds has no extracted parasitics until it is
+# routed, so its buffer is sized for a wire of zero length, and the later
+# passes judge it so too. A fanout buffer of unit drive on a 1,490 um net
+# came out with 2.46 ns of slew once routed (-1.86 ns), and a hold pass
+# turned the same buffer into a delay cell. Every buffer that repair_design
+# adds to a net longer than 150 um becomes a buf_8, or a buf_16 beyond
+# 600 um, and is kept out of the later passes.
+set dbu [$block getDbUnitsPerMicron]
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set box [[[$inst findITerm X] getNet] getTermBBox]
+  set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {$length > 150} {
+    replace_cell [$inst getName] [expr {$length > 600 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set_dont_touch [get_cells [$inst getName]]
+    lappend held [$inst getName]
+  }
+}
+puts "repair buffers on long nets made stronger: [llength $held]"
 operating_mode
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 remove_rebuffer_chains
@@ -100,6 +129,9 @@ repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 operating_mode
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering
 scan_free
+foreach name $held {
+  unset_dont_touch [get_cells $name]
+}
 follow_partition_diodes
 detailed_placement
 check_placement -verbose
