@@ -176,6 +176,16 @@ are estimates of what routing and the tree will leave.
      - 0 routing, 1 antenna net
      - 2115.36 x 3016.44 um die
 
+   * - `clean-checkout-signoff`_, commit fa937c8
+     - both
+     - GDS, whole sign-off runs and own scripts
+     - -0.201 (signoff, top)
+     - -1.036
+     - +0.032 (flat)
+     - 0
+     - 0 routing, 1 antenna net
+     - 2115.36 x 3016.44 um die
+
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
@@ -189,3 +199,4 @@ are estimates of what routing and the tree will leave.
 .. _top-route: top-route.rst
 .. _top-route-merge: top-route-merge.rst
 .. _top-budget-tree: top-budget-tree.rst
+.. _clean-checkout-signoff: clean-checkout-signoff.rst
