@@ -186,6 +186,16 @@ are estimates of what routing and the tree will leave.
      - 0 routing, 1 antenna net
      - 2115.36 x 3016.44 um die
 
+   * - `top-clock-offsets`_, commit 2207a73
+     - top
+     - second repair round (sizing reroute unfinished)
+     - -0.061 (flow, extracted)
+     - -0.079
+     - +0.016
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2115.36 x 3016.44 um die
+
 .. _lanes-choice: lanes-choice.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
@@ -200,3 +210,4 @@ are estimates of what routing and the tree will leave.
 .. _top-route-merge: top-route-merge.rst
 .. _top-budget-tree: top-budget-tree.rst
 .. _clean-checkout-signoff: clean-checkout-signoff.rst
+.. _top-clock-offsets: top-clock-offsets.rst

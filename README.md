@@ -14,10 +14,13 @@ merge and the per-tap path gain.
 ![Routed partition](runs/fcg_partition_final.png)
 
 The design is not signed off. The partition says SIGNOFF PASS. The top's
-latest build (runs/top-budget-tree.rst) meets hold, the partition hold
-budgets in all four placements, the clock-pin slew limit and the electrical
-limits, but misses setup by 0.201 ns inside the gain's multipliers and has
-one antenna net. The RTL is frozen.
+last signed-off build, rebuilt from a clean checkout with `make signoff`
+(runs/clean-checkout-signoff.rst), meets hold, the partition budgets but
+one, the clock-pin slew limit and the electrical limits, but misses setup
+by 0.201 ns inside the gain's multipliers and has one antenna net. The
+flow after it (runs/top-clock-offsets.rst) reaches -0.061 ns with no
+antenna net after its second repair round and has no sign-off run yet.
+The RTL is frozen.
 
 ## Documents
 
@@ -50,14 +53,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | -0.201 ns, 9 endpoints | runs/top-budget-tree.rst (sizing stage) |
-| Top hold, all corners | 0 | +0.031 ns (fast) | runs/top-budget-tree.rst (sizing stage) |
+| Top setup at 7.14 ns, slow corner | 0 | -0.201 ns, 9 endpoints | runs/top-budget-tree.rst (sizing stage), rebuilt in runs/clean-checkout-signoff.rst |
+| Top hold, all corners | 0 | +0.031 ns (fast) | runs/top-budget-tree.rst (sizing stage), rebuilt in runs/clean-checkout-signoff.rst |
 | Top DRC, LVS, antennas | clean | DRC and LVS clean (partitions as black boxes, density not checked), 1 antenna net | runs/top-budget-tree.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
 | Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-budget-tree.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup -0.201 ns, hold +0.031 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.033 ns short | runs/top-budget-tree.rst |
+| Flat timing, budgets in all four contexts | clean | func setup -0.201 ns, hold +0.032 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.033 ns short | runs/clean-checkout-signoff.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
@@ -77,14 +80,20 @@ the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-Open, each in signoff/pending with its figure: the top's setup inside the
-gain's multipliers, one antenna net at the top, and flat timing (the same setup paths and one scan output's
-setup budget). The top's repairs before routing now time the partition
-ports by their budget, which met every output hold budget, and remove the
-chains of unit buffers that setup repair strung into the gain's
-multipliers. The second repair round after routing then lost 0.68 ns on
-one rerouted fanout net, and a sizing stage after it brought setup back to
--0.201 ns (runs/top-budget-tree.rst). The ECO has not started.
+`make signoff` has run once from a clean checkout, on commit fa937c8: both
+levels to GDS, both whole sign-off runs and the own scripts
+(runs/clean-checkout-signoff.rst).
+
+Open, each in signoff/pending with its figure from that run: the top's
+setup inside the gain's multipliers, one antenna net at the top, and flat
+timing (the same setup paths and one scan output's setup budget). The flow
+since then moves the clock gates to their registers before the tree, gives
+the gain's partial-product and product registers a later clock, moves
+partition diodes that repairs left behind, and makes the repair rounds'
+buffers on long nets stronger. Its second repair round reads -0.061 ns of
+setup, +0.016 ns of hold and no antenna net on the flow's own extraction
+(runs/top-clock-offsets.rst). Its sizing stage had not finished routing
+at the end of the session, so it has no final database or sign-off run yet. The ECO has not started.
 
 ## Running
 
