@@ -138,7 +138,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/extract.tcl
 	$(call guarded,ROUTED_STAGE=5_2_route $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_3_eco.log flow/fcg_top/eco.tcl)
 
@@ -146,16 +146,16 @@ $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/fcg_top/extract.tcl $(T
 	$(call guarded,ROUTED_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
 
-# Drivers of slow edges sized up in place, after the second round
 $(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
 	$(call guarded,ROUTED_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_4_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl $(TOP_COMMON)
+# Slow drivers on the paths short of margin, after the second round
+$(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl $(TOP_COMMON) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_size $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_5_size.log flow/fcg_top/eco_size.tcl)
 

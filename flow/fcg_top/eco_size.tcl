@@ -1,6 +1,7 @@
-# Last repair on the routed top: drivers of slow edges sized up in place
+# Last repair on the routed top: slow drivers on the paths short of margin
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
 open_stage $stage.odb
@@ -9,11 +10,16 @@ read_routed_parasitics $build/$stage.spef
 report_stage ${stage}_before_sizing
 
 # Drivers to size
-# The second repair round put fanout buffers of unit drive on nets that the
-# router then drew long (a merge index bit behind a buf_1 on 0.18 pF, with
-# 1.15 ns of slew). The resizer's own passes stop on those nets (RSZ-0074),
-# so each signal driver whose output edge is slower than 0.4 ns at the slow
-# corner takes the next drive strength of the same cell. Only the sized cells may move in legalization.
+# After the second round a few paths still miss by up to 0.06 ns, each behind
+# drivers that the router's detours left with slow edges (a merge index
+# register of unit drive on 0.14 pF, 0.88 ns of slew). Sizing every slow
+# driver of the design (820) rerouted 1,955 nets, and the router had not
+# converged after an hour. So only the paths with less than 0.1 ns of setup
+# slack are taken, in operation and on the partition budgets, and each of
+# their drivers with an edge slower than 0.3 ns at the slow corner takes the
+# next drive strength of its cell. A cell that has no stronger version (the
+# kit's xor2, xnor2 and most complex gates) gets a buf_4 beside it that takes
+# over its loads. A partition's own output pin is left as it is.
 proc stronger {master} {
   if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> base drive]} {
     return ""
@@ -29,40 +35,69 @@ proc stronger {master} {
   return ""
 }
 
-set slow_edge 0.4
-set sized {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > $slow_edge} {
-      set bigger [stronger $master]
-      if {$bigger ne ""} {
-        lappend sized $inst $bigger
+proc slow_drivers {margin slow_edge} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= $slow_edge} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set drivers [[$iterm getInst] getName] [[$iterm getMTerm] getName]
       }
     }
   }
+  return $drivers
 }
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-set before {}
-foreach {inst bigger} $sized {
-  puts [format "sizing %s: %s to %s" [$inst getName] [[$inst getMaster] getName] [$bigger getName]]
-  dict set before [$inst getName] [$inst getLocation]
-  replace_cell [$inst getName] [$bigger getName]
-  $inst setPlacementStatus PLACED
+operating_mode
+set drivers [slow_drivers 0.1 0.3]
+time_partitions_by_budget $build/partition_clock.txt
+set drivers [dict merge $drivers [slow_drivers 0.1 0.3]]
+
+# Both lists are taken before any change, because a new buffer's nets have
+# no parasitics until they are routed.
+set changed {}
+set sized 0
+set buffered 0
+dict for {name output} $drivers {
+  set inst [$block findInst $name]
+  set bigger [stronger [$inst getMaster]]
+  dict set changed $name 1
+  if {$bigger ne ""} {
+    puts [format "sizing %s: %s to %s" $name [[$inst getMaster] getName] [$bigger getName]]
+    replace_cell $name [$bigger getName]
+    $inst setPlacementStatus PLACED
+    incr sized
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts [format "buffering %s (%s): %d loads" $name [[$inst getMaster] getName] [llength $loads]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name size_buffer -net_name size_buffer_net
+  set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  dict set changed [$buffer getName] 1
+  incr buffered
 }
-puts "drivers sized: [expr {[llength $sized] / 2}]"
+puts "drivers sized: $sized, buffered: $buffered"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -71,15 +106,11 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Every net on a sized cell is routed again. No other cell moves.
+# Every net on a changed cell is routed again. No other cell moves.
 global_route -start_incremental
 set rerouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
