@@ -67,7 +67,9 @@ time_partitions_by_budget $build/partition_clock.txt
 set drivers [dict merge $drivers [slow_drivers 0.1 0.3]]
 
 # Both lists are taken before any change, because a new buffer's nets have
-# no parasitics until they are routed.
+# no parasitics until they are routed. The router's incremental mode starts
+# ahead of the changes, or it leaves the buffers' new nets unrouted.
+global_route -start_incremental
 set changed {}
 set sized 0
 set buffered 0
@@ -107,7 +109,6 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Every net on a changed cell is routed again. No other cell moves.
-global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
