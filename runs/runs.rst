@@ -196,7 +196,18 @@ are estimates of what routing and the tree will leave.
      - 0 routing, 0 antenna nets
      - 2115.36 x 3016.44 um die
 
+   * - `top-sizing-paths`_, sizing stage on the short paths
+     - top
+     - GDS, whole sign-off run and own scripts
+     - +0.098 (signoff, top)
+     - 0.000
+     - +0.022 (flat)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2115.36 x 3016.44 um die
+
 .. _lanes-choice: lanes-choice.rst
+.. _top-sizing-paths: top-sizing-paths.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
 .. _top-trial-route: top-trial-route.rst

@@ -66,6 +66,40 @@ set drivers [slow_drivers 0.1 0.3]
 time_partitions_by_budget $build/partition_clock.txt
 set drivers [dict merge $drivers [slow_drivers 0.1 0.3]]
 
+# Partition outputs on long nets
+# A partition output is timed inside the partition for the budget's load of
+# 20 fF, but the top draws up to 1.7 mm of wire on some, 0.41 pF behind
+# u_part2/scan_out[1]. The partition's own driver is then slower than its
+# budget allows, which the top's budget timing cannot see (its arcs stand
+# for any load), and flat timing missed that scan output's budget by
+# 0.155 ns where the budget timing read -0.052 ns. A partition output whose
+# net spans more than 200 um and whose budget path has less than 0.3 ns of
+# slack gets a buf_8 beside its pin, which takes over the net's gates. The
+# partition's diodes stay on its net and move beside the new buffer. Buffering
+# all 99 long outputs put 300 cells beside the pin clusters, and the router
+# still had 9,708 violations after its first iteration.
+set dbu [$block getDbUnitsPerMicron]
+set outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$length > 200 && $slack < 0.3} {
+      puts [format "partition output %s/%s: %.0f um, budget slack %.3f ns" [$inst getName] \
+        [[$iterm getMTerm] getName] $length $slack]
+      lappend outputs $iterm
+    }
+  }
+}
+
 # Both lists are taken before any change, because a new buffer's nets have
 # no parasitics until they are routed. The router's incremental mode starts
 # ahead of the changes, or it leaves the buffers' new nets unrouted.
@@ -100,6 +134,36 @@ dict for {name output} $drivers {
   incr buffered
 }
 puts "drivers sized: $sized, buffered: $buffered"
+
+set isolated 0
+foreach iterm $outputs {
+  set loads {}
+  set diodes {}
+  foreach sink [[$iterm getNet] getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    if {[[[$sink getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes [$sink getInst]
+    } else {
+      lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name partition_output -net_name partition_output_net
+  set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  $buffer setPlacementStatus PLACED
+  dict set changed [$buffer getName] 1
+  foreach diode $diodes {
+    $diode setPlacementStatus PLACED
+    $diode setLocation {*}[$buffer getLocation]
+    dict set changed [$diode getName] 1
+  }
+  incr isolated
+}
+puts "partition outputs buffered at their pins: $isolated"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

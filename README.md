@@ -13,14 +13,13 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-The design is not signed off. The partition says SIGNOFF PASS. The top's
-last signed-off build, rebuilt from a clean checkout with `make signoff`
-(runs/clean-checkout-signoff.rst), meets hold, the partition budgets but
-one, the clock-pin slew limit and the electrical limits, but misses setup
-by 0.201 ns inside the gain's multipliers and has one antenna net. The
-flow after it (runs/top-clock-offsets.rst) reaches -0.061 ns with no
-antenna net after its second repair round and has no sign-off run yet.
-The RTL is frozen.
+Both levels say SIGNOFF PASS in the build folder, and flat timing across
+both levels, the scan shift, the four-state check and the target script
+pass there too (runs/top-sizing-paths.rst). The last `make signoff` from a
+clean checkout (runs/clean-checkout-signoff.rst) was of an earlier top flow
+and left the top open, so the design is signed off only once a clean
+checkout of this flow has passed. The RTL is frozen. The ECO has not
+started.
 
 ## Documents
 
@@ -53,14 +52,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | -0.201 ns, 9 endpoints | runs/top-budget-tree.rst (sizing stage), rebuilt in runs/clean-checkout-signoff.rst |
-| Top hold, all corners | 0 | +0.031 ns (fast) | runs/top-budget-tree.rst (sizing stage), rebuilt in runs/clean-checkout-signoff.rst |
-| Top DRC, LVS, antennas | clean | DRC and LVS clean (partitions as black boxes, density not checked), 1 antenna net | runs/top-budget-tree.rst |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/top-sizing-paths.rst |
+| Top hold, all corners | 0 | +0.022 ns (fast) | runs/top-sizing-paths.rst |
+| Top DRC, LVS, antennas | clean | clean (partitions as black boxes in LVS, density not checked) | runs/top-sizing-paths.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
-| Static IR drop per rail, top | at most 1.0% | 0.24%, 0.30% with the partition's | runs/top-budget-tree.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup -0.201 ns, hold +0.032 ns; every budget met but `u_part0` `scan_out[1]` setup, 0.033 ns short | runs/clean-checkout-signoff.rst |
+| Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | runs/top-sizing-paths.rst (`targets`) |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns) | runs/top-sizing-paths.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | not started | |
@@ -80,20 +79,16 @@ the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-`make signoff` has run once from a clean checkout, on commit fa937c8: both
-levels to GDS, both whole sign-off runs and the own scripts
-(runs/clean-checkout-signoff.rst).
-
-Open, each in signoff/pending with its figure from that run: the top's
-setup inside the gain's multipliers, one antenna net at the top, and flat
-timing (the same setup paths and one scan output's setup budget). The flow
+`make signoff` has run from a clean checkout on commit fa937c8: both levels
+to GDS, both whole sign-off runs and the own scripts
+(runs/clean-checkout-signoff.rst). The top was open there. The top flow
 since then moves the clock gates to their registers before the tree, gives
 the gain's partial-product and product registers a later clock, moves
-partition diodes that repairs left behind, and makes the repair rounds'
-buffers on long nets stronger. Its second repair round reads -0.061 ns of
-setup, +0.016 ns of hold and no antenna net on the flow's own extraction
-(runs/top-clock-offsets.rst). Its sizing stage had not finished routing
-at the end of the session, so it has no final database or sign-off run yet. The ECO has not started.
+partition diodes that repairs left behind, makes the repair rounds' buffers
+on long nets stronger (runs/top-clock-offsets.rst), and ends with a sizing
+stage on the short paths that also buffers the partition outputs whose
+budgets are short (runs/top-sizing-paths.rst). With it the top passes its
+whole sign-off run, and signoff/pending is empty. The ECO has not started.
 
 ## Running
 
