@@ -28,6 +28,11 @@ include flow/fcg_partition.mk
 include flow/fcg_top.mk
 include scripts/checks.mk
 
+# Lane rounding ECO on the frozen databases
+include flow/fcg_partition_eco.mk
+include eco/eco.mk
+include flow/fcg_top_eco.mk
+
 # Function checks of signoff that need only the sources
 function:
 	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
@@ -47,7 +52,7 @@ check-floorplan-all: check-floorplan check-top-floorplan
 
 # CI routes nothing, so the top is synthesized and placed on the placed
 # partition's views, in folders of its own.
-CI_TARGETS = model-test four-state function partition-ci signoff-early check-floorplan-all
+CI_TARGETS = model-test four-state function partition-ci signoff-early check-floorplan-all eco-model-test eco-function
 
 ci:
 	$(MAKE) --no-print-directory PARTITION_VIEW_SOURCE=placed PARTITION_VIEWS=$(CI_OUT)/partition_views \
@@ -56,9 +61,11 @@ ci:
 # Sign-off
 # Both levels are rebuilt to GDS and judged by signoff, the partition first,
 # since the top's levels check reads the partition's whole run. The own
-# scripts follow. With -k every step runs even when one before it failed,
-# and the target still fails at the end.
-SIGNOFF_STEPS = signoff-partition signoff-top four-state scan-shift-partition scan-shift-top flat-timing targets
+# scripts follow, then the ECO on the frozen databases and its checks.
+# With -k every step runs even when one before it failed, and the target
+# still fails at the end.
+SIGNOFF_STEPS = signoff-partition signoff-top four-state scan-shift-partition scan-shift-top flat-timing targets \
+	eco-signoff-partition eco-signoff-top eco-checks
 
 .PHONY: $(SIGNOFF_STEPS)
 

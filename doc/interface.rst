@@ -383,7 +383,9 @@ For local tap t (0 to 5) and row i (0 to 15) of partition k, the partition
 sends ``out_index = 16 * (6k + t) + i`` and the correlator output
 ``y_i = sum over j = 0..i of L[i][j] * x_j``, a complex multiply-accumulate of
 Q1.15 values into a 38-bit accumulator, with ``out_i = acc_i[30:15]`` and
-``out_q = acc_q[30:15]``. The slice truncates and wraps. Each partition sends
+``out_q = acc_q[30:15]``. The slice truncates and wraps in the frozen design.
+After the lane rounding ECO (specification, Lane rounding ECO) each part is
+rounded half to even and saturated to 16 bits. Each partition sends
 exactly 96 words per update. With one lane they come in order of tap and row.
 With two lanes, lane 0 serves taps 0 to 2 and lane 1 taps 3 to 5, and their
 words are interleaved. When ``acc[37:30]`` of a row's final sum is not a sign

@@ -448,3 +448,43 @@ ECO: a script on the frozen partition database, with its RTL change kept as a
 patch in ``eco/`` that the build applies to a copy, so that the frozen RTL
 still rebuilds the frozen database. Flow scripts and constraints can still
 change until sign-off.
+
+Lane rounding ECO
+-----------------
+
+System test traced a DC bias to the lane output slice, which truncates and
+wraps. The ECO makes each part of the lane output
+
+.. code-block:: text
+
+   word = clamp(round_half_even(acc / 2^15), -32768, 32767)
+
+A tie (``acc[14:0] = 0x4000``) rounds up only when ``acc[15]`` is 1, so that
+ties go to the even neighbour. For example ``acc = 0x0C000`` (1.5 LSB) gives
+2, ``acc = 0x14000`` (2.5 LSB) also gives 2, and ``acc = 0x13FFF`` gives 2
+and ``0x14001`` gives 3. Any accumulator above 32767.5 LSB gives 32767, and
+any below -32768.5 LSB gives -32768. The sticky overflow flag is unchanged,
+so a saturated row also sets it.
+
+The RTL change is ``eco/lane_rounding.patch``. It adds the module
+``fcg_round_saturate`` (one instance per part, ``u_round_real`` and
+``u_round_imag``) between the accumulators and the word registers, and
+changes the model, a bench case (``lane_rounding``) and the vector
+generator to match. The frozen RTL in ``rtl/`` stays as it is, so that make
+still rebuilds the frozen database. ``make eco-source`` applies the patch to
+a copy of the project in ``build/eco/source`` and regenerates the vectors
+there.
+
+The layout change is a script on the frozen partition database
+(``flow/fcg_partition_eco``). It synthesizes ``fcg_round_saturate`` alone
+with the partition's synthesis settings, places two copies of its cells
+beside the word registers, moves the data input of each word register's
+load mux from ``acc[15 + k]`` to the module's output, and routes the touched
+nets again. Every frozen cell keeps its place, the outline, pins and SRAM
+places are unchanged, and the partition's abstract is checked equal to the
+frozen one. The top's database is therefore unchanged too, and the top is
+reassembled by streaming its GDS again with the ECO'd partition
+(``flow/fcg_top_eco.mk``). The ECO has its own sign-off configurations,
+``fcg_partition_eco`` and ``fcg_top_eco``, with the same limits, a frozen
+table against the frozen databases, and a goal of at most 2% of the
+partition's instances changed.

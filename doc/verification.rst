@@ -127,3 +127,29 @@ simulation on the netlists:
 Not covered yet: the saturation of ``OVERRUN_COUNT`` at 65535, a
 write-1-to-clear in the same cycle as the event that sets the bit, and
 ``LANES = 2`` in signoff's bench (it was run by hand, all runs passing).
+
+Lane rounding ECO
+-----------------
+
+The ECO's patch (specification, Lane rounding ECO) changes the model and
+adds the partition bench run ``lane_rounding``. Its factor entries are
+solved so that rows end on chosen accumulator values while every x holds at
+plus or minus a fixed value: ties with ``acc[15]`` at 0 and at 1, one LSB
+either side of a tie, negative values, both saturation limits and the ties
+at 32767.5 and -32768.5 LSB. The vector generator asserts each of these
+words, and ``part_overflow`` now checks outputs saturated at both limits.
+The model's unit tests cover the same values.
+
+``make eco-function`` runs signoff's design, bench, mutant and coverage
+checks on the patched copy. In the run behind runs/eco-lane-rounding.rst
+both levels passed, with 100% line and branch coverage at the partition and
+99.41% and 98.79% at the top. The drawn mutants caught included one inside
+``fcg_round_saturate`` at each level. With the patched benches and vectors
+but the frozen RTL, 10 of the partition's 14 bench items and 8 of the top's
+13 failed, so the benches see the change.
+
+A sweep of 234 stuck-at and inverted mutants of ``fcg_round_saturate``
+alone, run by hand with ``lane_rounding``, left 8 alive: bits 20 to 23 of
+the rounded sum inside the range check. No accumulator value can reach
+them, because the magnitude of a 16-term sum of Q1.15 products stays below
+2^35, so they can't be caught by any test.

@@ -206,8 +206,28 @@ are estimates of what routing and the tree will leave.
      - 0 routing, 0 antenna nets
      - 2115.36 x 3016.44 um die
 
+   * - `eco-lane-rounding`_, partition
+     - partition ECO
+     - GDS, whole sign-off run
+     - +0.066 (signoff)
+     - 0.000
+     - +0.028
+     - 0
+     - 0
+     - 965.76 x 1485.54 um die, 64.7%, 368 cells added
+   * - `eco-lane-rounding`_, top
+     - top ECO
+     - GDS, whole sign-off run
+     - +0.098 (signoff)
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 2115.36 x 3016.44 um die, unchanged
+
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
+.. _eco-lane-rounding: eco-lane-rounding.rst
 .. _partition-trial-placement: partition-trial-placement.rst
 .. _top-trial-placement: top-trial-placement.rst
 .. _top-trial-route: top-trial-route.rst

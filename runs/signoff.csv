@@ -15,6 +15,23 @@ fcg_partition,setup_slack_ns,0.066331
 fcg_partition,synth_cells,32382
 fcg_partition,timed_endpoints,16084
 fcg_partition,wire_length_um,1.92803e+06
+fcg_partition_eco,bench_lane_products_per_cycle,1
+fcg_partition_eco,bench_lanes,1
+fcg_partition_eco,bench_update_latency_cycles,826
+fcg_partition_eco,bench_update_period_cycles,1024
+fcg_partition_eco,cell_area_um2,572256
+fcg_partition_eco,core_area_um2,1.42596e+06
+fcg_partition_eco,die_area_um2,1.43468e+06
+fcg_partition_eco,eco_changed_share,0.0112076
+fcg_partition_eco,excepted_endpoints,0
+fcg_partition_eco,exceptions,4
+fcg_partition_eco,hold_slack_ns,0.028293
+fcg_partition_eco,period_ns,7.14
+fcg_partition_eco,power_mw,31.9502
+fcg_partition_eco,setup_slack_ns,0.066097
+fcg_partition_eco,synth_cells,32835
+fcg_partition_eco,timed_endpoints,16084
+fcg_partition_eco,wire_length_um,1.94036e+06
 fcg_top,bench_coefficients_per_update,384
 fcg_top,bench_lanes,1
 fcg_top,bench_last_coefficient_cycles,841
@@ -34,3 +51,22 @@ fcg_top,synth_cells,11376
 fcg_top,timed_endpoints,13642
 fcg_top,update_period_times_lanes,1024
 fcg_top,wire_length_um,1.45816e+06
+fcg_top_eco,bench_coefficients_per_update,384
+fcg_top_eco,bench_lanes,1
+fcg_top_eco,bench_last_coefficient_cycles,841
+fcg_top_eco,bench_update_period_cycles,1024
+fcg_top_eco,cell_area_um2,365192
+fcg_top_eco,core_area_um2,6.35331e+06
+fcg_top_eco,die_area_um2,6.38086e+06
+fcg_top_eco,excepted_endpoints,356
+fcg_top_eco,exceptions,14
+fcg_top_eco,hold_slack_ns,0.021707
+fcg_top_eco,latency_over_period_cycles,-183
+fcg_top_eco,max_delays_ns,7.14
+fcg_top_eco,period_ns,7.14
+fcg_top_eco,power_mw,142.254
+fcg_top_eco,setup_slack_ns,0.098219
+fcg_top_eco,synth_cells,11376
+fcg_top_eco,timed_endpoints,13642
+fcg_top_eco,update_period_times_lanes,1024
+fcg_top_eco,wire_length_um,1.45816e+06

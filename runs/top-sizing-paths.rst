@@ -168,3 +168,11 @@ earlier trial while the placement database was restored from the committed
 flow's. The committed flow's chain file was copied back from a clean
 checkout of the same placement (equal stage stamps and an equal database),
 and the scan shift then passed. A clean checkout is not affected.
+
+The kit's antenna deck, made stricter so that a driver joined only through
+a higher metal does not count as a diode, was run once on the top's GDS of
+the last row (12 minutes). It marked four gates, at two places inside
+``u_part2``'s area, with a cumulative Metal2 ratio of 200.3 and 200.4
+against 200. signoff's own antenna check passes at both levels, and its
+notes on this kit let such ratios stand up to 220. The deck has not been
+run on the partition's GDS alone.

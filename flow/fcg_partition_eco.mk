@@ -1,0 +1,105 @@
+# fcg_partition ECO: rounding of the lane outputs on the frozen partition database
+# It uses the variables of flow/fcg_partition.mk and flow/fcg_top.mk, so it is read after them.
+
+ECO_PARTITION_FLOW := flow/fcg_partition_eco
+ECO_PARTITION_BUILD ?= build/fcg_partition_eco
+ECO_ROUND_RTL ?= build/eco/source/rtl/fcg_round_saturate.sv
+ECO_THREADS ?= 4
+
+# The frozen partition is named by its absolute path, which matches none of
+# the partition flow's rules, so make never remakes or touches its files.
+ECO_FROZEN = $(abspath $(PARTITION_BUILD))
+
+# Synthesis settings of the partition: ABC's script and clock period from
+# its configuration, the platform's dont-use cells and its typical Liberty
+ECO_ABC_AREA := $(shell sed -n 's/^export ABC_AREA = //p' $(PARTITION_FLOW)/config.mk)
+ECO_ABC_PERIOD := $(shell sed -n 's/^export ABC_CLOCK_PERIOD_IN_PS = //p' $(PARTITION_FLOW)/config.mk)
+ECO_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_$(if $(filter 1,$(ECO_ABC_AREA)),area,speed).script
+ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Each stage runs in the partition's session set-up, pointed at the ECO's folder.
+ECO_STAGE = mkdir -p $(ECO_PARTITION_BUILD)/logs && \
+	PARTITION_BUILD=$(abspath $(ECO_PARTITION_BUILD)) \
+	PARTITION_SDC=$(abspath $(PARTITION_SDC)) \
+	PARTITION_THREADS=$(ECO_THREADS) $(2) \
+	openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+	$(ECO_PARTITION_FLOW)/$(1).tcl > $(ECO_PARTITION_BUILD)/logs/$(1).log 2>&1 \
+	|| { tail -n 40 $(ECO_PARTITION_BUILD)/logs/$(1).log; exit 1; }
+
+ECO_COMMON = $(ECO_PARTITION_FLOW)/setup.tcl $(PARTITION_FLOW)/setup.tcl $(PARTITION_FLOW)/reroute.tcl $(PARTITION_SDC)
+
+.PHONY: partition-eco partition-eco-synth partition-eco-route partition-eco-final partition-eco-views
+
+partition-eco: partition-eco-final partition-eco-views
+partition-eco-synth: $(ECO_PARTITION_BUILD)/1_round.v
+partition-eco-route: $(ECO_PARTITION_BUILD)/2_eco.odb
+partition-eco-final: $(ECO_PARTITION_BUILD)/final.gds $(ECO_PARTITION_BUILD)/final.v
+
+# Rounding module
+$(ECO_PARTITION_BUILD)/1_round.v: $(ECO_ROUND_RTL) $(ECO_PARTITION_FLOW)/synth.tcl $(PARTITION_FLOW)/config.mk
+	$(call guarded,mkdir -p $(ECO_PARTITION_BUILD)/logs && \
+		ROUND_RTL=$(abspath $<) ROUND_NETLIST=$(abspath $@) ROUND_BUILD=$(abspath $(ECO_PARTITION_BUILD)) \
+		ROUND_LIBERTY=$(TOP_STDCELL_typ) ROUND_ABC_SCRIPT=$(ECO_ABC_SCRIPT) ROUND_ABC_PERIOD=$(ECO_ABC_PERIOD) \
+		ROUND_DONT_USE="$(ECO_DONT_USE)" \
+		yosys -q -c $(ECO_PARTITION_FLOW)/synth.tcl -l $(ECO_PARTITION_BUILD)/logs/synth.log > /dev/null \
+		|| { tail -n 40 $(ECO_PARTITION_BUILD)/logs/synth.log; exit 1; })
+
+# ECO on a copy of the frozen database
+$(ECO_PARTITION_BUILD)/2_eco.odb: $(ECO_FROZEN)/final.odb $(ECO_FROZEN)/final.spef $(ECO_PARTITION_BUILD)/1_round.v \
+		$(ECO_PARTITION_FLOW)/eco.tcl $(ECO_COMMON)
+	$(call guarded,mkdir -p $(ECO_PARTITION_BUILD) && cp $< $(ECO_PARTITION_BUILD)/0_frozen.odb && \
+		cp $(ECO_FROZEN)/final.spef $(ECO_PARTITION_BUILD)/0_frozen.spef && \
+		$(call ECO_STAGE,eco,ROUND_NETLIST=$(abspath $(ECO_PARTITION_BUILD)/1_round.v)))
+
+# Parasitics, then sizing of the rounding cells if their paths need it
+$(ECO_PARTITION_BUILD)/2_eco.spef: $(ECO_PARTITION_BUILD)/2_eco.odb $(ECO_PARTITION_FLOW)/extract.tcl $(ECO_COMMON)
+	$(call guarded,$(call ECO_STAGE,extract))
+
+$(ECO_PARTITION_BUILD)/3_size.odb: $(ECO_PARTITION_BUILD)/2_eco.odb $(ECO_PARTITION_BUILD)/2_eco.spef \
+		$(ECO_PARTITION_FLOW)/size.tcl $(ECO_COMMON)
+	$(call guarded,$(call ECO_STAGE,size))
+
+# Final database, DEF, netlist and SPEF
+$(ECO_PARTITION_BUILD)/final.odb: $(ECO_PARTITION_BUILD)/3_size.odb $(ECO_PARTITION_FLOW)/final.tcl $(ECO_COMMON)
+	$(call guarded,$(call ECO_STAGE,final))
+
+$(ECO_PARTITION_BUILD)/final.def $(ECO_PARTITION_BUILD)/final.v $(ECO_PARTITION_BUILD)/final.spef: \
+		$(ECO_PARTITION_BUILD)/final.odb
+	@test -f $@
+
+# GDS, streamed as the partition's own, from the DEF's folder
+$(ECO_PARTITION_BUILD)/final.gds: $(ECO_PARTITION_BUILD)/final.def $(PARTITION_GDS_FILES)
+	$(call guarded,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PARTITION_PLATFORM)/sg13g2.lyt --output $(ECO_PARTITION_BUILD)/klayout.lyt \
+		--lef-files $(PARTITION_LEFS) --reference-dir $(ECO_PARTITION_BUILD) \
+		--map-files $(PARTITION_PLATFORM)/sg13g2.map && \
+	GDS_ALLOW_EMPTY='$(PARTITION_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=fcg_partition -rd in_def=$(ECO_PARTITION_BUILD)/final.def \
+		-rd in_files="$(PARTITION_GDS_FILES)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(ECO_PARTITION_BUILD)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_PARTITION_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_PARTITION_BUILD)/logs/gds.log; exit 1; })
+
+# Views
+# They are written as the frozen partition's, one session a corner. The
+# abstract must stay the frozen one in outline and pins, since the top is
+# built on it, and its rule fails otherwise.
+ECO_VIEW_FILES = $(ECO_PARTITION_BUILD)/fcg_partition.lef \
+	$(foreach corner,slow typ fast,$(ECO_PARTITION_BUILD)/fcg_partition_$(corner).lib)
+
+partition-eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_PARTITION_BUILD)/fcg_partition.lef: $(ECO_PARTITION_BUILD)/final.odb $(PARTITION_FLOW)/views.tcl \
+		$(ECO_FROZEN)/fcg_partition.lef $(ECO_PARTITION_FLOW)/same_abstract.py
+	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
+		$(TOP_OPENROAD) $(PARTITION_FLOW)/views.tcl > $(ECO_PARTITION_BUILD)/logs/view_lef.log 2>&1 && \
+		python3 $(ECO_PARTITION_FLOW)/same_abstract.py $(ECO_FROZEN)/fcg_partition.lef $@ \
+		> $(ECO_PARTITION_BUILD)/logs/abstract.log && cat $(ECO_PARTITION_BUILD)/logs/abstract.log \
+		|| { cat $(ECO_PARTITION_BUILD)/logs/abstract.log; exit 1; })
+
+$(ECO_PARTITION_BUILD)/fcg_partition_%.lib: $(ECO_PARTITION_BUILD)/final.odb $(ECO_PARTITION_BUILD)/final.spef \
+		$(PARTITION_FLOW)/views.tcl flow/fcg_top/partition_views.sdc
+	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=$* VIEW_OUT=$(abspath $@) \
+		VIEW_LIBS="$(TOP_STDCELL_$*) $(TOP_SRAM_$*)" VIEW_SPEF=$(abspath $(ECO_PARTITION_BUILD)/final.spef) \
+		VIEW_SDC=$(abspath flow/fcg_top/partition_views.sdc) PLATFORM_DIR=$(TOP_PLATFORM) \
+		$(TOP_OPENROAD) $(PARTITION_FLOW)/views.tcl > $(ECO_PARTITION_BUILD)/logs/view_$*.log 2>&1)

@@ -18,8 +18,10 @@ both levels, the scan shift, the four-state check and the target script
 pass there too (runs/top-sizing-paths.rst). The last `make signoff` from a
 clean checkout (runs/clean-checkout-signoff.rst) was of an earlier top flow
 and left the top open, so the design is signed off only once a clean
-checkout of this flow has passed. The RTL is frozen. The ECO has not
-started.
+checkout of this flow has passed. The RTL is frozen. The lane rounding ECO
+(eco/lane_rounding.patch and the script in flow/fcg_partition_eco) passes
+its own sign-off runs at both levels in the build folder
+(runs/eco-lane-rounding.rst).
 
 ## Documents
 
@@ -62,7 +64,7 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns) | runs/top-sizing-paths.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
-| ECO (round half to even, saturation) | at most 2% of instances | not started | |
+| ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, 1.12% of the patched RTL's 32,835 cells; outline, pins and SRAM places unchanged | runs/eco-lane-rounding.rst |
 
 The partition's cell count is 1.8 times its estimate with `LANES = 1`, the
 smallest setting, while its area (447,248 um2 of cells after synthesis) is
@@ -88,7 +90,10 @@ partition diodes that repairs left behind, makes the repair rounds' buffers
 on long nets stronger (runs/top-clock-offsets.rst), and ends with a sizing
 stage on the short paths that also buffers the partition outputs whose
 budgets are short (runs/top-sizing-paths.rst). With it the top passes its
-whole sign-off run, and signoff/pending is empty. The ECO has not started.
+whole sign-off run, and signoff/pending is empty. The ECO is a patch and a
+script on the frozen databases, with the sign-off configurations
+fcg_partition_eco and fcg_top_eco, and `make signoff` runs it after the
+frozen design's checks.
 
 ## Running
 
@@ -99,10 +104,13 @@ to a folder outside the checkout if the databases should outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views) and both floorplan checks |
+| `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views), both floorplan checks, and the ECO's model tests and function checks on its patched copy |
 | `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing and target scripts |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures |
 | `make vectors` | regenerates tests/cases/ from the model |
+| `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
+| `make eco-function` | signoff's design, bench, mutant and coverage checks on that copy, both levels (also in `make ci`) |
+| `make eco-signoff-partition eco-signoff-top eco-checks` | the ECO on the frozen partition database, the reassembled top, their whole sign-off runs and the own scripts on them |
 | `make partition-place` | partition synthesis, floorplan and placement |
 | `make top-place` | partition views, top synthesis, floorplan and placement |
 
