@@ -206,6 +206,16 @@ are estimates of what routing and the tree will leave.
      - 0 routing, 0 antenna nets
      - 2115.36 x 3016.44 um die
 
+   * - `clean-checkout-signoff`_, commit fa1d767
+     - both
+     - GDS, whole sign-off runs and own scripts
+     - +0.098 (signoff, top)
+     - 0.000
+     - +0.022 (flat)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 2115.36 x 3016.44 um die
+
    * - `eco-lane-rounding`_, partition
      - partition ECO
      - GDS, whole sign-off run

@@ -13,15 +13,15 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-Both levels say SIGNOFF PASS in the build folder, and flat timing across
-both levels, the scan shift, the four-state check and the target script
-pass there too (runs/top-sizing-paths.rst). The last `make signoff` from a
-clean checkout (runs/clean-checkout-signoff.rst) was of an earlier top flow
-and left the top open, so the design is signed off only once a clean
-checkout of this flow has passed. The RTL is frozen. The lane rounding ECO
-(eco/lane_rounding.patch and the script in flow/fcg_partition_eco) passes
-its own sign-off runs at both levels in the build folder
-(runs/eco-lane-rounding.rst).
+The frozen design is signed off: `make signoff` from a clean checkout of
+commit fa1d767 gave SIGNOFF PASS at the partition and at the top, and flat
+timing across both levels, the scan shift, the four-state check and the
+target script passed (runs/clean-checkout-signoff.rst). The RTL is frozen.
+The lane rounding ECO (eco/lane_rounding.patch and the script in
+flow/fcg_partition_eco) passes its own sign-off runs at both levels and the
+own scripts in the build folder (runs/eco-lane-rounding.rst). `make signoff`
+at commit 8d8f443, on the databases of that clean checkout, passed the
+frozen design and the ECO at both levels (runs/clean-checkout-signoff.rst).
 
 ## Documents
 
@@ -54,14 +54,14 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/top-sizing-paths.rst |
-| Top hold, all corners | 0 | +0.022 ns (fast) | runs/top-sizing-paths.rst |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/clean-checkout-signoff.rst (fa1d767) |
+| Top hold, all corners | 0 | +0.022 ns (fast) | runs/clean-checkout-signoff.rst (fa1d767) |
 | Top DRC, LVS, antennas | clean | clean (partitions as black boxes in LVS, density not checked) | runs/top-sizing-paths.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
 | Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | runs/top-sizing-paths.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns) | runs/top-sizing-paths.rst |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns) | runs/clean-checkout-signoff.rst (fa1d767), runs/top-sizing-paths.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
 | ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, 1.12% of the patched RTL's 32,835 cells; outline, pins and SRAM places unchanged | runs/eco-lane-rounding.rst |
@@ -81,19 +81,16 @@ the scan shift of both levels' routed netlists, the targets on routed data,
 and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
-`make signoff` has run from a clean checkout on commit fa937c8: both levels
-to GDS, both whole sign-off runs and the own scripts
-(runs/clean-checkout-signoff.rst). The top was open there. The top flow
-since then moves the clock gates to their registers before the tree, gives
-the gain's partial-product and product registers a later clock, moves
-partition diodes that repairs left behind, makes the repair rounds' buffers
-on long nets stronger (runs/top-clock-offsets.rst), and ends with a sizing
-stage on the short paths that also buffers the partition outputs whose
-budgets are short (runs/top-sizing-paths.rst). With it the top passes its
-whole sign-off run, and signoff/pending is empty. The ECO is a patch and a
-script on the frozen databases, with the sign-off configurations
-fcg_partition_eco and fcg_top_eco, and `make signoff` runs it after the
-frozen design's checks.
+`make signoff` from a clean checkout of commit fa1d767 rebuilt both levels
+to GDS and passed everything: both whole sign-off runs and the own scripts
+(runs/clean-checkout-signoff.rst). Its databases equal the build folder's,
+and signoff/pending is empty. The top closed through the flow changes of
+runs/top-clock-offsets.rst and runs/top-sizing-paths.rst. The ECO is a
+patch and a script on the frozen databases, with the sign-off
+configurations fcg_partition_eco and fcg_top_eco, and `make signoff` runs
+it after the frozen design's checks. At commit 8d8f443, on the databases
+of the clean checkout, it passed at both levels with every own script. No
+run from an empty build folder has made the ECO yet.
 
 ## Running
 
