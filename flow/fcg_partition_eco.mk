@@ -90,9 +90,11 @@ ECO_VIEW_FILES = $(ECO_PARTITION_BUILD)/fcg_partition.lef \
 partition-eco-views: $(ECO_VIEW_FILES)
 
 $(ECO_PARTITION_BUILD)/fcg_partition.lef: $(ECO_PARTITION_BUILD)/final.odb $(PARTITION_FLOW)/views.tcl \
-		$(ECO_FROZEN)/fcg_partition.lef $(ECO_PARTITION_FLOW)/same_abstract.py
+		$(PARTITION_FLOW)/pin_antennas.py $(ECO_FROZEN)/fcg_partition.lef $(ECO_PARTITION_FLOW)/same_abstract.py
 	$(call guarded,PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
 		$(TOP_OPENROAD) $(PARTITION_FLOW)/views.tcl > $(ECO_PARTITION_BUILD)/logs/view_lef.log 2>&1 && \
+		PARTITION_ODB=$(abspath $<) VIEW_OUT=$(abspath $@) \
+		$(TOP_OPENROAD) -python $(PARTITION_FLOW)/pin_antennas.py >> $(ECO_PARTITION_BUILD)/logs/view_lef.log 2>&1 && \
 		python3 $(ECO_PARTITION_FLOW)/same_abstract.py $(ECO_FROZEN)/fcg_partition.lef $@ \
 		> $(ECO_PARTITION_BUILD)/logs/abstract.log && cat $(ECO_PARTITION_BUILD)/logs/abstract.log \
 		|| { cat $(ECO_PARTITION_BUILD)/logs/abstract.log; exit 1; })

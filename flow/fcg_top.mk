@@ -35,14 +35,19 @@ PARTITION_VIEW_SCRIPT_final = flow/fcg_partition/views.tcl
 PARTITION_VIEW_SCRIPT_placed = flow/fcg_top/partition_views.tcl
 PARTITION_VIEW_SCRIPT = $(PARTITION_VIEW_SCRIPT_$(PARTITION_VIEW_SOURCE))
 PARTITION_VIEW_INPUTS_final = $(PARTITION_VIEW_SPEF)
+# The routed partition's abstract also carries each pin's antenna areas.
+PARTITION_VIEW_ANTENNAS_final = $(PARTITION_FLOW)/pin_antennas.py
+PARTITION_VIEW_ANTENNAS = $(PARTITION_VIEW_ANTENNAS_$(PARTITION_VIEW_SOURCE))
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/fcg_partition.lef \
 	$(foreach corner,slow typ fast,$(PARTITION_VIEWS)/fcg_partition_$(corner).lib)
 
 partition-views: $(PARTITION_VIEW_FILES)
 
-$(PARTITION_VIEWS)/fcg_partition.lef: $(PARTITION_VIEW_ODB) $(PARTITION_VIEW_SCRIPT)
+$(PARTITION_VIEWS)/fcg_partition.lef: $(PARTITION_VIEW_ODB) $(PARTITION_VIEW_SCRIPT) $(PARTITION_VIEW_ANTENNAS)
 	$(call guarded,mkdir -p $(PARTITION_VIEWS) && PARTITION_ODB=$(abspath $<) VIEW=lef VIEW_OUT=$(abspath $@) \
-		$(TOP_OPENROAD) $(PARTITION_VIEW_SCRIPT))
+		$(TOP_OPENROAD) $(PARTITION_VIEW_SCRIPT) \
+		$(if $(PARTITION_VIEW_ANTENNAS),&& PARTITION_ODB=$(abspath $<) VIEW_OUT=$(abspath $@) \
+			$(TOP_OPENROAD) -python $(PARTITION_VIEW_ANTENNAS)))
 
 $(PARTITION_VIEWS)/fcg_partition_%.lib: $(PARTITION_VIEW_ODB) $(PARTITION_VIEW_INPUTS_$(PARTITION_VIEW_SOURCE)) \
 		$(PARTITION_VIEW_SCRIPT) flow/fcg_top/partition_views.sdc

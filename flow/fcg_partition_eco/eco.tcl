@@ -247,9 +247,16 @@ for {set round 0} {$round < 30} {incr round} {
 # loads take some accumulator outputs past the kit's limit of eight. Such a
 # net keeps seven loads and gets a buf_2 for the rest, which are the new
 # cells farthest from its driver, so the frozen cells keep their loads.
+# The nets are taken in order of name. A list of odb handles sorts by
+# address, which changes from run to run, and so did the buffers' names.
 set fanout_limit 8
 set fanout_buffers 0
-foreach net [lsort -unique $eco_nets] {
+set by_name {}
+foreach net $eco_nets {
+  dict set by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $by_name]] {
+  set net [dict get $by_name $name]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -6,13 +6,12 @@ set ::clock_tree_built 1
 open_stage 4_cts.odb
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Partition antennas
-# The partition's abstract has no antenna areas, so check_antennas can't see
-# the gates behind its inputs or the lack of a diode behind its outputs. A
-# diode goes beside each partition input and beside each gate that a
-# partition output drives.
+# A gate that a partition output drives is joined to the driver's diffusion
+# only on the pin layer, often Metal5, so its top wires on the layers below
+# charge it alone, and a diode goes beside it. The inputs need none, since
+# the abstract shows the partition's own diode behind each of them.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -24,24 +23,16 @@ proc add_diode {net x y} {
   incr diodes
 }
 
-set spine_gap [expr {round(6.0 * $dbu)}]
 foreach name {u_part0 u_part1 u_part2 u_part3} {
-  set partition [$block findInst $name]
-  set step [expr {[$partition getOrient] eq "MY" ? $spine_gap : -$spine_gap}]
-  foreach iterm [$partition getITerms] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [expr {[$box xCenter] + $step}] [$box yCenter]
-    } else {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          lassign [[$sink getInst] getLocation] x y
-          add_diode $net $x $y
-        }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+        lassign [[$sink getInst] getLocation] x y
+        add_diode $net $x $y
       }
     }
   }
