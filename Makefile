@@ -33,6 +33,9 @@ include flow/fcg_partition_eco.mk
 include eco/eco.mk
 include flow/fcg_top_eco.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # Function checks of signoff that need only the sources
 function:
 	$(SIGNOFF) run signoff/fcg_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
@@ -79,17 +82,19 @@ signoff/fcg_partition.feeds.toml: $(TOP_BUILD)/final.odb scripts/feed_points.tcl
 		openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
 # SIGNOFF_RECORD=--record renews the levels' rows in runs/signoff.csv after
-# a change that moves their figures.
+# a change that moves their figures. SIGNOFF_RELEASE=--release applies the
+# release bars in every sign-off run, the ECO's included.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff-partition: signoff/fcg_partition.feeds.toml
-	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_partition
+	$(SIGNOFF) run signoff/fcg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_partition
 
 signoff/fcg_top.feeds.toml: $(TOP_BUILD)/final.odb scripts/feed_points.tcl
 	FEEDS=top TOP_ODB=$< FEEDS_OUT=$@ openroad -no_init -no_splash -exit scripts/feed_points.tcl
 
 signoff-top: signoff/fcg_top.feeds.toml
-	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_top
+	$(SIGNOFF) run signoff/fcg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/fcg_top
 
 scan-shift-partition:
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=fcg_partition

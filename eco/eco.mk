@@ -68,12 +68,12 @@ $(ECO_RESYNTH): $(ECO_STAMP).inputs.sha256 $(PARTITION_FLOW)/config.mk $(PARTITI
 # With SIGNOFF_RECORD=--record the copy's renewed figures are taken back
 # into the project's runs/signoff.csv, to be committed.
 eco-signoff-partition: $(ECO_STAMP) $(ECO_RESYNTH) partition-eco
-	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/fcg_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/fcg_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
 		--out $(ECO_OUT)/fcg_partition_eco
 	$(if $(SIGNOFF_RECORD),cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv)
 
 eco-signoff-top: $(ECO_STAMP) top-eco
-	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/fcg_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/fcg_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
 		--out $(ECO_OUT)/fcg_top_eco
 	$(if $(SIGNOFF_RECORD),cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv)
 

@@ -6,12 +6,15 @@ set ::clock_tree_built 1
 open_stage 4_cts.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Partition antennas
-# A gate that a partition output drives is joined to the driver's diffusion
-# only on the pin layer, often Metal5, so its top wires on the layers below
-# charge it alone, and a diode goes beside it. The inputs need none, since
-# the abstract shows the partition's own diode behind each of them.
+# A gate that a partition output drives joins the driver's diffusion only on
+# the pin layer, often Metal5, so the top wires below it charge the gate
+# alone, and a diode goes beside it. The inputs have a diode of the
+# partition's own behind them, and check_antennas finds none of their nets
+# short without the diodes placed here. They stay all the same, because a
+# run without them overflowed in the incremental routing after hold repair.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -23,16 +26,24 @@ proc add_diode {net x y} {
   incr diodes
 }
 
+set spine_gap [expr {round(6.0 * $dbu)}]
 foreach name {u_part0 u_part1 u_part2 u_part3} {
-  foreach iterm [[$block findInst $name] getITerms] {
+  set partition [$block findInst $name]
+  set step [expr {[$partition getOrient] eq "MY" ? $spine_gap : -$spine_gap}]
+  foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-        lassign [[$sink getInst] getLocation] x y
-        add_diode $net $x $y
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [expr {[$box xCenter] + $step}] [$box yCenter]
+    } else {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lassign [[$sink getInst] getLocation] x y
+          add_diode $net $x $y
+        }
       }
     }
   }
