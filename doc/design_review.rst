@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the requirements. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the test
-or run that covers it. A run marked "not run yet" is planned but has not been
-carried out on this design.
+or run that covers it.
 
 First review
 ------------
@@ -34,7 +33,7 @@ First review
      - A registered partition reset, ``scan_en`` or ``test_mode`` follows shifted data in scan shift, so the chains read zeros.
      - high
      - ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` are not registered at the boundary, the partitions' reset is the top's synchronizer output, and ``test_mode`` bypasses the synchronizers.
-     - Scan shift simulation through every chain, patterns 0011 and 0101, at both levels (not run yet: chains are stitched after placement).
+     - Scan shift simulation through every chain, patterns 0011 and 0101, at both levels, on the routed netlists (``make scan-shift-partition scan-shift-top``, passed in runs/clean-checkout-signoff.rst and runs/release-bars.rst).
    * - 4
      - With registered valid and ready across the boundary, a held ``cfg_valid`` was performed up to four times and four words arrived after a full FIFO dropped ready.
      - medium
@@ -54,7 +53,7 @@ First review
      - Ring port delays written against the mean clock arrival while the limits time them against the pin pass the early check and hide a hold miss of the ring tree's insertion delay.
      - medium
      - Ring port delays in ``func`` use a plain ``-clock ring_clk``.
-     - The top's whole sign-off run (timing, SDC); the early check can't show it (not run yet).
+     - The top's whole sign-off run (timing, SDC), passed in runs/clean-checkout-signoff.rst and with the release bars in runs/release-bars.rst; the early check can't show it.
    * - 8
      - With two lanes both first x banks needed 64 ``u_ss_ram`` reads at the start of an update, pushing latency past 528 cycles.
      - medium

@@ -130,8 +130,8 @@ Not checked
 
 While the script was being written, two runs gave 2.771 and 2.787 ns of
 slack on the rounding path and different violation counts per iteration.
-The committed scripts, run again from a second checkout at 4 threads, gave
-a DEF byte for byte equal to the build folder's. The sizing branch of the ECO was
+The cause was an order of nets that followed their addresses, and it is
+fixed (runs/eco-repeatability.rst). The sizing branch of the ECO was
 run once on a scratch copy with its margin forced to 3.0 ns (4 cells sized,
 13 nets routed again, clean), and not since ``-skip_pin_swap`` was added.
 The kit's stricter antenna deck has not been run on the ECO's GDS. No

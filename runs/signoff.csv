@@ -31,7 +31,7 @@ fcg_partition_eco,power_mw,31.9502
 fcg_partition_eco,setup_slack_ns,0.066097
 fcg_partition_eco,synth_cells,32835
 fcg_partition_eco,timed_endpoints,16084
-fcg_partition_eco,wire_length_um,1.94036e+06
+fcg_partition_eco,wire_length_um,1.94039e+06
 fcg_top,bench_coefficients_per_update,384
 fcg_top,bench_lanes,1
 fcg_top,bench_last_coefficient_cycles,841

@@ -1,0 +1,98 @@
+Partition pin antennas
+======================
+
+Until this run the partition's abstract had no antenna areas, so the top's
+antenna check could not judge the nets into the partitions. The sign-off run
+of the top said so in a note::
+
+    PASS  antenna      1 of 1 items passed
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of fcg_partition
+
+As a stand-in the top placed 544 diodes (``sg13g2_antennanp``), one beside
+each partition input and one beside each top gate that a partition output
+drives.
+
+Abstract
+--------
+
+``flow/fcg_partition/pin_antennas.py`` now runs after ``write_abstract_lef``
+on the routed partition (and on the ECO's). For each of the 136 signal pins
+it queries the pin's net in the database and writes:
+
+- ``ANTENNAGATEAREA`` on the pin layer, the sum of the gate areas of the
+  inputs on the net (56 pins reach a gate),
+- ``ANTENNADIFFAREA``, the diffusion of the net's driver and of every diode
+  on it (the partition has its own diode on each input),
+- ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, from the
+  net's routed wires and vias inside the partition,
+- ``ANTENNAMAXAREACAR`` on the pin layer, the net's metal at and below the pin
+  layer over its gate area, because the kit's metal rule is cumulative.
+
+For example::
+
+    PIN cfg_valid
+      DIRECTION INPUT ;
+      USE SIGNAL ;
+      ANTENNAPARTIALMETALAREA 0.1218 LAYER Metal1 ;
+      ANTENNAPARTIALMETALAREA 3.6716 LAYER Metal2 ;
+      ANTENNAPARTIALMETALAREA 1.7320 LAYER Metal3 ;
+      ANTENNAPARTIALCUTAREA 0.0722 LAYER Via1 ;
+      ANTENNAPARTIALCUTAREA 0.1444 LAYER Via2 ;
+      ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
+      ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 LAYER Metal3 ;
+      ANTENNAMAXAREACAR 50.5989 LAYER Metal3 ;
+
+Metal areas add up the wire rectangles and via pads, so overlaps at bends
+are counted twice, which errs toward a higher ratio. Whether OpenROAD's
+checker reads the partial and cumulative fields was not looked into. The
+gate and diffusion areas are the ones that change its verdict below.
+
+The top reads this abstract, the one that ``make handoff`` hands over.
+
+Diodes
+------
+
+``check_antennas`` on the signed-off top's DEF, read onto the new abstract:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Top diodes at the partitions
+     - Nets that break a rule
+   * - all 544
+     - 0
+   * - none
+     - 60, every one driven by a partition output (53 ending on hold buffers), no input net
+
+A top gate on a partition output joins the driver's diffusion only at the
+pin layer, often Metal5, so its Metal4 wire charges it alone (Metal4 CAR
+204.7 against 200 on ``g_rx[0].u_rx_fifo.part_i[11]``). These diodes stay.
+The inputs have the partition's own diode behind them, so their 224 diodes
+looked redundant.
+
+A top run with only the 320 output diodes (commit 7f3edc9) stopped in global
+routing, in the incremental route after the hold repair::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: global_route.tcl, 98 GRT-0116
+
+No congestion report was written, so the cause was not found, and with one
+top rebuild left in the session the 224 input diodes were put back. The
+script is back to its earlier code, with only its comment changed, and the
+stamp of its stage was rewritten after checking that the diff holds comment
+lines only. The same run at 4 threads, with all diodes and the new abstract,
+was started beside it and went through to GDS.
+
+Result
+------
+
+The top rebuilt on the new abstract gave a final DEF byte for byte equal to
+that of the clean checkout of fa1d767, so the antenna data changed no
+placement or route. Top timing at the final stage: setup +0.098 ns, hold
++0.022 ns. Its sign-off run with the release bars now judges the partition
+inputs (runs/release-bars.rst).
+
+Not done: the run without input diodes was not taken further, and the
+stricter antenna deck of the kit was not run again.

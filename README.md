@@ -13,15 +13,16 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-The frozen design is signed off: `make signoff` from a clean checkout of
-commit fa1d767 gave SIGNOFF PASS at the partition and at the top, and flat
-timing across both levels, the scan shift, the four-state check and the
-target script passed (runs/clean-checkout-signoff.rst). The RTL is frozen.
-The lane rounding ECO (eco/lane_rounding.patch and the script in
-flow/fcg_partition_eco) passes its own sign-off runs at both levels and the
-own scripts in the build folder (runs/eco-lane-rounding.rst). `make signoff`
-at commit 8d8f443, on the databases of that clean checkout, passed the
-frozen design and the ECO at both levels (runs/clean-checkout-signoff.rst).
+The frozen design and the lane rounding ECO are signed off with the release
+bars in the build folder: `signoff run --release` gave SIGNOFF PASS for
+`fcg_partition`, `fcg_top`, `fcg_partition_eco` and `fcg_top_eco`, and the
+scan shift, four-state, flat timing and target scripts passed on both
+(runs/release-bars.rst). The top's antenna check now judges the nets into
+the partitions, whose abstract carries its pins' antenna areas. The release
+run that makes release 1.0, one `make signoff` with the release bars from a
+clean clone and an empty build folder, has not been made yet, so no commit
+is named as release 1.0. `make signoff` from a clean checkout of fa1d767
+gave SIGNOFF PASS at both levels before the ECO (runs/clean-checkout-signoff.rst).
 
 ## Documents
 
@@ -31,6 +32,7 @@ frozen design and the ECO at both levels (runs/clean-checkout-signoff.rst).
 | doc/interface.rst | ports, ring frames, registers, resets and where accesses meet |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/verification.rst | model, benches, mutants and coverage |
+| doc/integration.rst | hand-off views, outline, pins, power, clocks, port timing, scan and resets for chip integration |
 | runs/runs.rst | table of the runs and a record of each |
 
 ## Outlines
@@ -56,7 +58,7 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
 | Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/clean-checkout-signoff.rst (fa1d767) |
 | Top hold, all corners | 0 | +0.022 ns (fast) | runs/clean-checkout-signoff.rst (fa1d767) |
-| Top DRC, LVS, antennas | clean | clean (partitions as black boxes in LVS, density not checked) | runs/top-sizing-paths.rst |
+| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | runs/release-bars.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
@@ -82,15 +84,23 @@ and the own scripts (scan shift, four-state, flat timing, targets), each
 seen to fail on a bad input.
 
 `make signoff` from a clean checkout of commit fa1d767 rebuilt both levels
-to GDS and passed everything: both whole sign-off runs and the own scripts
-(runs/clean-checkout-signoff.rst). Its databases equal the build folder's,
-and signoff/pending is empty. The top closed through the flow changes of
-runs/top-clock-offsets.rst and runs/top-sizing-paths.rst. The ECO is a
-patch and a script on the frozen databases, with the sign-off
-configurations fcg_partition_eco and fcg_top_eco, and `make signoff` runs
-it after the frozen design's checks. At commit 8d8f443, on the databases
-of the clean checkout, it passed at both levels with every own script. No
-run from an empty build folder has made the ECO yet.
+to GDS and passed everything (runs/clean-checkout-signoff.rst). The
+partition's abstract now carries the antenna areas of its pins, and the top
+rebuilt on it came out byte for byte the same (runs/partition-antennas.rst).
+The ECO repeats exactly from the frozen database (runs/eco-repeatability.rst).
+All four sign-off runs pass with the release bars in the build folder
+(runs/release-bars.rst), and signoff/pending is empty. `make handoff` builds
+the views that doc/integration.rst describes.
+
+Open: the release run from an empty build folder, which is the first
+`make signoff` from nothing to make the ECO, and so release 1.0. The known
+weaknesses are listed in doc/integration.rst and in the run records: eight
+mutants of the rounding module that no input can kill, the kit's stricter
+antenna deck (four gates in u_part2 at ratios 200.3 to 200.4 against 200 on
+the top GDS, not run on the partition's or the ECO's GDS), the 224 top
+diodes at partition inputs that the antenna check does not need, the 25
+lines that the ECO's final stage repeats from the frozen final stage, and the
+ECO copy's need for a git checkout.
 
 ## Running
 
@@ -103,7 +113,9 @@ to a folder outside the checkout if the databases should outlive it.
 |---|---|
 | `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views), both floorplan checks, and the ECO's model tests and function checks on its patched copy |
 | `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing and target scripts |
-| `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures |
+| `make signoff SIGNOFF_RELEASE=--release` | the same with the release bars in all four sign-off runs |
+| `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures (signoff takes no `--record` with `--release`) |
+| `make handoff` | the hand-off views of the frozen and the ECO'd design in build/handoff, from the routed databases and the sign-off runs' extraction |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
 | `make eco-function` | signoff's design, bench, mutant and coverage checks on that copy, both levels (also in `make ci`) |
