@@ -80,8 +80,8 @@ south and west edges.
      - horizontal straps across the whole die
 
 The block uses every layer from Metal1 to TopMetal2. Its abstract obstructs
-Metal1 to TopMetal1 over the whole outline, so nothing of the chip may be
-routed across it. The chip's signals must reach the pins from outside the
+every layer from Metal1 to TopMetal2 over the outline, apart from the pins,
+so nothing of the chip may be routed across it. The chip's signals must reach the pins from outside the
 outline on the pin's own layer. The partitions keep four sites and one row
 from their own edges, and the top keeps 5 um of halo around each of them.
 

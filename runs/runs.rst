@@ -234,6 +234,42 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - 2115.36 x 3016.44 um die, unchanged
+   * - `partition-antennas`_, no input diodes
+     - top
+     - global routing (stopped, GRT-0116)
+     -
+     -
+     -
+     - congestion in the incremental route
+     - not run
+     - 320 diodes at partition outputs only
+   * - `partition-antennas`_
+     - top
+     - GDS, sign-off with release bars
+     - +0.098 (signoff)
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 2115.36 x 3016.44 um die, DEF equal to fa1d767's
+   * - `eco-repeatability`_, two runs
+     - partition ECO
+     - GDS, views
+     - +0.066 (signoff), rounding path +2.772
+     - 0.000
+     - +0.028
+     - 0
+     - 0
+     - 368 cells added, 1.12%, DEFs equal
+   * - `release-bars`_
+     - all four
+     - sign-off with release bars, own scripts, hand-off
+     - +0.066 partition, +0.098 top
+     - 0.000
+     - +0.029 partition, +0.028 its ECO, +0.022 top
+     - 0
+     - 0
+     - outlines at their goals
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -252,3 +288,6 @@ are estimates of what routing and the tree will leave.
 .. _top-budget-tree: top-budget-tree.rst
 .. _clean-checkout-signoff: clean-checkout-signoff.rst
 .. _top-clock-offsets: top-clock-offsets.rst
+.. _partition-antennas: partition-antennas.rst
+.. _eco-repeatability: eco-repeatability.rst
+.. _release-bars: release-bars.rst
