@@ -488,3 +488,15 @@ reassembled by streaming its GDS again with the ECO'd partition
 ``fcg_partition_eco`` and ``fcg_top_eco``, with the same limits, a frozen
 table against the frozen databases, and a goal of at most 2% of the
 partition's instances changed.
+
+Release 1.0
+-----------
+
+Release 1.0 is the frozen design with the lane rounding ECO applied, handed
+to chip integration as the views that ``make handoff`` writes. At 1.0 the
+following are frozen: the RTL in ``rtl/``, the ECO patch and its scripts,
+the constraints of both modes, the flow scripts of both levels, the limits
+in ``signoff/`` and the outlines above. The partition's abstract, with the
+antenna areas of its pins, is the one abstract that the top is built on and
+that is handed over. Any later change of function comes as a further ECO on
+the routed databases of 1.0.

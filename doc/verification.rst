@@ -153,3 +153,14 @@ alone, run by hand with ``lane_rounding``, left 8 alive: bits 20 to 23 of
 the rounded sum inside the range check. No accumulator value can reach
 them, because the magnitude of a 16-term sum of Q1.15 products stays below
 2^35, so they can't be caught by any test.
+
+Release 1.0
+-----------
+
+At 1.0 the benches, their cases in ``tests/cases/``, the reference model and
+the own scripts (scan shift, four-state, flat timing and targets) are
+frozen with the design. The release is signed off by one ``make signoff
+SIGNOFF_RELEASE=--release`` from a clean clone with an empty build folder,
+which runs all four sign-off configurations with the release bars and every
+own script on the frozen and the ECO'd design. The bench and mutant
+weaknesses listed above stay as they are at 1.0.

@@ -56,17 +56,18 @@ signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
 | Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/clean-checkout-signoff.rst (fa1d767) |
-| Top hold, all corners | 0 | +0.022 ns (fast) | runs/clean-checkout-signoff.rst (fa1d767) |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/release-bars.rst |
+| Top hold, all corners | 0 | +0.022 ns (fast) | runs/release-bars.rst |
 | Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | runs/release-bars.rst |
+| Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | runs/release-bars.rst |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
 | Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
 | Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | runs/top-sizing-paths.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns) | runs/clean-checkout-signoff.rst (fa1d767), runs/top-sizing-paths.rst |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | runs/release-bars.rst |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
-| ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, 1.12% of the patched RTL's 32,835 cells; outline, pins and SRAM places unchanged | runs/eco-lane-rounding.rst |
+| ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, 1.12% of the patched RTL's 32,835 cells; outline, pins, SRAM places and abstract unchanged; two runs give equal DEFs | runs/eco-lane-rounding.rst, runs/eco-repeatability.rst |
 
 The partition's cell count is 1.8 times its estimate with `LANES = 1`, the
 smallest setting, while its area (447,248 um2 of cells after synthesis) is
