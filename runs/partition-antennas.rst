@@ -78,7 +78,9 @@ routing, in the incremental route after the hold repair::
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
     Error: global_route.tcl, 98 GRT-0116
 
-No congestion report was written, so the cause was not found, and with one
+No congestion report was written. The stage run again by hand with
+``-allow_congestion`` on that route ended with ``GRT-0115`` and again wrote
+no report, so the cause was not found, and with one
 top rebuild left in the session the 224 input diodes were put back. The
 script is back to its earlier code, with only its comment changed, and the
 stamp of its stage was rewritten after checking that the diff holds comment
