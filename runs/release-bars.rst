@@ -135,6 +135,12 @@ CI
 Not done
 --------
 
-The release run from an empty build folder in a clean clone, which would
-make release 1.0, was not started in this session. No run from an empty
-build folder has yet made the ECO.
+The release run from an empty build folder, which would make release 1.0,
+did not finish. A clean clone of 83eb84c with an empty build folder and the
+lock beside it started ``make signoff SIGNOFF_RELEASE=--release`` at 16:14.
+By 17:07 it had built the partition to GDS and its views (final DEF and
+abstract byte for byte the build folder's, ``antenna areas written for 136
+pins``) and the top through global routing (``5_1_grt.odb`` byte for byte
+the build folder's), and it was in the top's detailed routing when the
+session ended, which stopped it. No run from an empty build folder has yet
+made the ECO.
