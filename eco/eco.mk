@@ -83,9 +83,9 @@ eco-signoff-top: $(ECO_STAMP) top-eco
 # the ECO'd netlists and the patched RTL.
 ECO_CHECKS_OUT ?= build/eco/checks
 
-.PHONY: eco-checks eco-flat-timing eco-scan-shift eco-four-state
+.PHONY: eco-checks eco-flat-timing eco-scan-shift eco-four-state eco-targets
 
-eco-checks: eco-four-state eco-scan-shift eco-flat-timing
+eco-checks: eco-four-state eco-scan-shift eco-flat-timing eco-targets
 
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_CHECKS_OUT) \
@@ -100,6 +100,15 @@ eco-scan-shift:
 		SCAN_PARTITION_NETLIST=$(ECO_PARTITION_BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=fcg_top CHECKS_OUT=$(ECO_CHECKS_OUT) \
 		SCAN_PARTITION_NETLIST=$(ECO_PARTITION_BUILD)/final.v
+
+# The plan targets on the ECO'd databases and the ECO sign-off reports. The
+# ECO keeps the frozen outline, so utilization is measured against the
+# frozen partition's start database.
+eco-targets:
+	$(MAKE) --no-print-directory targets \
+		TARGETS_PARTITION_ODB=$(ECO_PARTITION_BUILD)/final.odb TARGETS_TOP_ODB=$(ECO_TOP_BUILD)/final.odb \
+		TARGETS_PARTITION_REPORT=$(ECO_OUT)/fcg_partition_eco/report.json \
+		TARGETS_TOP_REPORT=$(ECO_OUT)/fcg_top_eco/report.json
 
 eco-four-state: $(ECO_STAMP)
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) four-state CHECKS_OUT=$(abspath $(ECO_CHECKS_OUT))

@@ -129,10 +129,12 @@ proc read_report {variable name} {
   set channel [open $path]
   set report [json::json2dict [read $channel]]
   close $channel
-  if {![dict exists $report name] || [dict get $report name] ne $name || ![dict exists $report figures]} {
+  # A run is named after its configuration (fcg_partition_eco for the ECO);
+  # its top module says which level it judged.
+  if {![dict exists $report top] || [dict get $report top] ne $name || ![dict exists $report figures]} {
     error "$path is not a signoff report of $name"
   }
-  puts "$name report: $path, verdict [dict get $report verdict]"
+  puts "$name report: $path, run [dict get $report name], verdict [dict get $report verdict]"
   return [dict get $report figures]
 }
 
