@@ -307,10 +307,12 @@ What is estimated
 Known weaknesses
 ----------------
 
-- The kit's stricter antenna deck, run once on the top GDS, reported four
-  gates inside ``u_part2``'s area at ratios 200.3 to 200.4 against 200. The
-  sign-off antenna check passes, and its notes let such ratios stand up to
-  220. The deck was not run on the partition's or the ECO's GDS.
+- The kit's antenna deck, made stricter so that a driver joined only
+  through a higher metal does not count as a diode, marks two gates inside
+  the partition (so in all four placements, frozen and ECO'd alike) at
+  cumulative Metal2 ratios of 200.3 and 200.4 against 200. The sign-off
+  antenna check passes, and its notes let such ratios stand up to 220
+  (runs/partition-strict-antenna.rst).
 - Diodes stand beside every partition input in the top (224), although
   the partition's own input diodes protect these nets. A run without them did
   not route (runs/partition-antennas.rst).

@@ -270,6 +270,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - outlines at their goals
+   * - `partition-strict-antenna`_
+     - partition, its ECO
+     - GDS, stricter kit antenna deck
+     -
+     -
+     -
+     -
+     - 2 gates at 200.3 and 200.4 of 200 (signoff's check passes)
+     -
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -291,3 +300,4 @@ are estimates of what routing and the tree will leave.
 .. _partition-antennas: partition-antennas.rst
 .. _eco-repeatability: eco-repeatability.rst
 .. _release-bars: release-bars.rst
+.. _partition-strict-antenna: partition-strict-antenna.rst
