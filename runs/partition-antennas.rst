@@ -44,9 +44,35 @@ For example::
       ANTENNAMAXAREACAR 50.5989 LAYER Metal3 ;
 
 Metal areas add up the wire rectangles and via pads, so overlaps at bends
-are counted twice, which errs toward a higher ratio. Whether OpenROAD's
-checker reads the partial and cumulative fields was not looked into. The
-gate and diffusion areas are the ones that change its verdict below.
+are counted twice, which errs toward a higher ratio.
+
+Whether OpenROAD's checker reads these fields was probed later on the
+signed-off top (``build/fcg_top/final.odb``), on the net into
+``u_part0/cfg_valid``. In one OpenROAD session the pin's master was given
+5000 um2 more partial metal on Metal2 and Metal3, then a cumulative limit of
+5000 on Metal3, then, as a control, 100 um2 more gate area, with
+``check_antennas -net ... -verbose`` after each step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change to the pin's data
+     - Metal3 ratio at ``u_part0/cfg_valid``
+   * - none
+     - 82.77
+   * - partial metal 5000 um2 on Metal2 and Metal3
+     - 82.77
+   * - ``ANTENNAMAXAREACAR`` 5000 on Metal3
+     - 82.77
+   * - gate area 100 um2 more (control)
+     - 0.28
+
+So this OpenROAD counts only the top's own metal over the pin's gate area,
+with the pin's diffusion area setting the limit, and ignores the partial
+metal and cumulative fields. The wires inside the partition are judged by
+the partition's own run, and the fields stay in the abstract for tools that
+read them.
 
 The top reads this abstract, the one that ``make handoff`` hands over.
 
