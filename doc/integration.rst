@@ -314,7 +314,9 @@ Known weaknesses
   antenna check passes, and its notes let such ratios stand up to 220
   (runs/partition-strict-antenna.rst).
 - Diodes stand beside every partition input in the top (224), although
-  the partition's own input diodes protect these nets. A run without them did
-  not route (runs/partition-antennas.rst).
+  the partition's own input diodes protect these nets. Without them the
+  top's incremental route after hold repair ended congested, while a full
+  reroute of the same placement had no overflow, so only the route stage
+  stands in the way (runs/partition-antennas.rst).
 - The ECO's rounding module has eight mutants (``rounded[20..23]``) that no
   input can kill.

@@ -113,6 +113,41 @@ stamp of its stage was rewritten after checking that the diff holds comment
 lines only. The same run at 4 threads, with all diodes and the new abstract,
 was started beside it and went through to GDS.
 
+Without input diodes, again
+---------------------------
+
+The run without input diodes was repeated later in a folder of its own,
+from the same ``4_cts.odb``, with the stage's script changed in a copy only:
+the incremental route after the hold repair was allowed to end congested,
+and the database was then routed again in full with the same layer
+adjustments. The stage gave the same counts as the earlier run (320 diodes, 141
+diodes moved to their gates, 141.8 um largest displacement)::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    DIAG incremental done
+    ...
+    Total           541895        194902           35.97%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Route of the placement after hold repair, no input diodes
+     - Overflow
+   * - incremental (``-end_incremental``), as the stage does it
+     - congested, no region written
+   * - full reroute of the same placement
+     - 0 on every layer, 35.97% of resources used
+
+So the placement has room for its routes, and the congestion came from the
+incremental router, which reroutes only the nets that moved over the usage
+of the others. It writes no congestion report in incremental mode, which
+OpenROAD does on purpose (pull request 4641 of its repository, "avoiding
+generating congestion reports in the incremental GRT stage"). A full reroute
+in place of the incremental one would let the 224 input diodes go. That is
+a change to the top's route stage and to every later stage, so it was not
+made for release 1.0, and the diodes stay.
+
 Result
 ------
 
@@ -122,5 +157,6 @@ placement or route. Top timing at the final stage: setup +0.098 ns, hold
 +0.022 ns. Its sign-off run with the release bars now judges the partition
 inputs (runs/release-bars.rst).
 
-Not done: the run without input diodes was not taken further, and the
-stricter antenna deck of the kit was not run again.
+Not done: the top without input diodes was not routed in detail, and the
+stricter antenna deck was run again on the partition only
+(runs/partition-strict-antenna.rst).
