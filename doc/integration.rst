@@ -7,9 +7,9 @@ GDS. These notes are for the engineer who places it on the chip and times it
 there. ``make handoff`` writes the views into ``build/handoff/frozen`` and,
 for the design after the lane rounding ECO, into ``build/handoff/eco``. Both
 sets have the same outline, pins and port timing. Figures below come from the
-runs named beside them. The top's are from its sign-off run with the release
-bars on the routed database of this release (runs/release-bars.rst), and
-they are the same for the ECO'd design unless a row says otherwise.
+runs named beside them. The top's are from its sign-off run in the release
+run of 1.0 (runs/release-1.0.rst), and they are the same for the ECO'd
+design unless a row says otherwise.
 
 Views
 -----

@@ -279,6 +279,15 @@ are estimates of what routing and the tree will leave.
      -
      - 2 gates at 200.3 and 200.4 of 200 (signoff's check passes)
      -
+   * - `release-1.0`_, clean clone of 39aafb9, empty build folder
+     - all four
+     - GDS at both levels, ECO, sign-off with release bars, own scripts, hand-off
+     - +0.066 partition, +0.098 top
+     - 0.000
+     - +0.029 partition, +0.028 its ECO, +0.022 top
+     - 0
+     - 0
+     - outlines at their goals, all DEFs equal to the build folder's
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -301,3 +310,4 @@ are estimates of what routing and the tree will leave.
 .. _eco-repeatability: eco-repeatability.rst
 .. _release-bars: release-bars.rst
 .. _partition-strict-antenna: partition-strict-antenna.rst
+.. _release-1.0: release-1.0.rst

@@ -13,16 +13,15 @@ merge and the per-tap path gain.
 
 ![Routed partition](runs/fcg_partition_final.png)
 
-The frozen design and the lane rounding ECO are signed off with the release
-bars in the build folder: `signoff run --release` gave SIGNOFF PASS for
-`fcg_partition`, `fcg_top`, `fcg_partition_eco` and `fcg_top_eco`, and the
-scan shift, four-state, flat timing and target scripts passed on both
-(runs/release-bars.rst). The top's antenna check now judges the nets into
-the partitions, whose abstract carries its pins' antenna areas. The release
-run that makes release 1.0, one `make signoff` with the release bars from a
-clean clone and an empty build folder, has not been made yet, so no commit
-is named as release 1.0. `make signoff` from a clean checkout of fa1d767
-gave SIGNOFF PASS at both levels before the ECO (runs/clean-checkout-signoff.rst).
+This is release 1.0, built from commit 39aafb9. One `make signoff` with the
+release bars, in a clean clone of that commit with an empty build folder,
+routed both levels to GDS, made the lane rounding ECO from the frozen
+databases and gave SIGNOFF PASS with `--release` for `fcg_partition`,
+`fcg_top`, `fcg_partition_eco` and `fcg_top_eco`. The scan shift,
+four-state, flat timing and target scripts passed on the frozen and on the
+ECO'd design, and `make handoff` then built the hand-off views of both
+(runs/release-1.0.rst). Its DEFs are byte for byte those of the build
+folder's runs. The design is signed off.
 
 ## Documents
 
@@ -39,35 +38,36 @@ gave SIGNOFF PASS at both levels before the ECO (runs/clean-checkout-signoff.rst
 
 | Level | Die (um) | Core (um) | Die area (mm2) | Run |
 |---|---|---|---|---|
-| `fcg_partition` | 965.76 x 1485.54 | 964.80 x 1477.98 | 1.435 | runs/partition-route.rst |
-| `fcg_top` | 2115.36 x 3016.44 | 2111.52 x 3008.88 | 6.381 | runs/top-route.rst |
+| `fcg_partition` | 965.76 x 1485.54 | 964.80 x 1477.98 | 1.435 | runs/release-1.0.rst |
+| `fcg_top` | 2115.36 x 3016.44 | 2111.52 x 3008.88 | 6.381 | runs/release-1.0.rst |
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Routed slack is
-signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
+Every figure comes from the release run of 1.0 (runs/release-1.0.rst): its
+sign-off runs, the benches that they ran, and the own scripts. Routed slack
+is signoff's, on extracted parasitics at the sign-off corners with 5% OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Coefficients per update | at least 384 | 384 | top bench `+test=workload` |
-| Update period times LANES | at most 1024 | 1024 x 1 | top bench `+test=workload` |
-| Last coefficient after `update_sync`, minus the period | at most 16 cycles | 841 - 1024 = -183 | top bench `+test=workload` |
-| Lane products per cycle | at least 0.99 | 1.0 | partition bench `+test=workload` |
-| Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/partition-route.rst |
-| Partition hold, all corners | 0 | +0.029 ns (fast) | runs/partition-route.rst |
-| Partition DRC, LVS, antennas | clean | clean | runs/partition-route.rst |
-| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/release-bars.rst |
-| Top hold, all corners | 0 | +0.022 ns (fast) | runs/release-bars.rst |
-| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | runs/release-bars.rst |
-| Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | runs/release-bars.rst |
-| Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/partition-route.rst |
-| Channels between partitions | at most 40 um | 37.8 um | runs/own-checks.rst (`targets`, routed) |
-| Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/partition-route.rst |
-| Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | runs/top-sizing-paths.rst (`targets`) |
-| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | runs/release-bars.rst |
-| Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | partition sign-off run, `size` |
-| Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/top-route.rst (signoff `size`) |
-| ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, 1.12% of the patched RTL's 32,835 cells; outline, pins, SRAM places and abstract unchanged; two runs give equal DEFs | runs/eco-lane-rounding.rst, runs/eco-repeatability.rst |
+| Coefficients per update | at least 384 | 384 | runs/release-1.0.rst, top bench `+test=workload` |
+| Update period times LANES | at most 1024 | 1024 x 1 | runs/release-1.0.rst, top bench `+test=workload` |
+| Last coefficient after `update_sync`, minus the period | at most 16 cycles | 841 - 1024 = -183 | runs/release-1.0.rst, top bench `+test=workload` |
+| Lane products per cycle | at least 0.99 | 1.0 | runs/release-1.0.rst, partition bench `+test=workload` |
+| Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | runs/release-1.0.rst |
+| Partition hold, all corners | 0 | +0.029 ns (fast) | runs/release-1.0.rst |
+| Partition DRC, LVS, antennas | clean | clean | runs/release-1.0.rst |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | runs/release-1.0.rst |
+| Top hold, all corners | 0 | +0.022 ns (fast) | runs/release-1.0.rst |
+| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | runs/release-1.0.rst |
+| Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | runs/release-1.0.rst |
+| Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | runs/release-1.0.rst (`targets`) |
+| Channels between partitions | at most 40 um | 37.8 um | runs/release-1.0.rst (`targets`) |
+| Static IR drop per rail, partition | at most 2.0% | 0.063% | runs/release-1.0.rst |
+| Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | runs/release-1.0.rst (`targets`) |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | runs/release-1.0.rst |
+| Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | runs/release-1.0.rst (signoff `size`) |
+| Top cells (estimate) | about 13,000 | 11,376 after synthesis | runs/release-1.0.rst (signoff `size`) |
+| ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, none removed, resized or moved, 1.12% of the patched RTL's 32,835 cells; outline, pins, SRAM places and abstract unchanged; three runs give equal DEFs | runs/release-1.0.rst, runs/eco-repeatability.rst |
 
 The partition's cell count is 1.8 times its estimate with `LANES = 1`, the
 smallest setting, while its area (447,248 um2 of cells after synthesis) is
@@ -76,32 +76,29 @@ changed.
 
 ## Status
 
-Closed: specification, reference model, RTL of both levels (frozen), both
-benches with mutants and coverage in CI, constraints for both modes, the
-partition's route to GDS with its whole sign-off run passing, the top's
-route to GDS with DRC, LVS, IR drop and clock checks passing,
-the scan shift of both levels' routed netlists, the targets on routed data,
-and the own scripts (scan shift, four-state, flat timing, targets), each
-seen to fail on a bad input.
+Closed: everything in the table above, for the frozen design and for the
+lane rounding ECO, by the release run of 1.0 (runs/release-1.0.rst). That
+covers the specification, the reference model, the RTL of both levels, both
+benches with mutants and coverage, the constraints of both modes, both
+levels routed to GDS with their whole sign-off runs, the ECO and its
+sign-off runs, the own scripts (scan shift, four-state, flat timing,
+targets), each seen to fail on a bad input, and the hand-off views that
+doc/integration.rst describes. signoff/pending is empty.
 
-`make signoff` from a clean checkout of commit fa1d767 rebuilt both levels
-to GDS and passed everything (runs/clean-checkout-signoff.rst). The
-partition's abstract now carries the antenna areas of its pins, and the top
-rebuilt on it came out byte for byte the same (runs/partition-antennas.rst).
-The ECO repeats exactly from the frozen database (runs/eco-repeatability.rst).
-All four sign-off runs pass with the release bars in the build folder
-(runs/release-bars.rst), and signoff/pending is empty. `make handoff` builds
-the views that doc/integration.rst describes.
+Open: no sign-off item. These weaknesses stay at 1.0 and are listed in
+doc/integration.rst and in the run records:
 
-Open: the release run from an empty build folder, which is the first
-`make signoff` from nothing to make the ECO, and so release 1.0. The known
-weaknesses are listed in doc/integration.rst and in the run records: eight
-mutants of the rounding module that no input can kill, the kit's stricter
-antenna deck (four gates in u_part2 at ratios 200.3 to 200.4 against 200 on
-the top GDS, not run on the partition's or the ECO's GDS), the 224 top
-diodes at partition inputs that the antenna check does not need, the 25
-lines that the ECO's final stage repeats from the frozen final stage, and the
-ECO copy's need for a git checkout.
+- eight mutants of the rounding module (`rounded[20..23]`) that no input
+  can kill;
+- the kit's antenna deck, made stricter so that a driver joined only
+  through a higher metal does not count, marks two gates inside the
+  partition at 200.3 and 200.4 against 200, which signoff's antenna check
+  lets stand (runs/partition-strict-antenna.rst);
+- the 224 top diodes at partition inputs, which the antenna check does not
+  need; without them the top's incremental route after hold repair
+  congests, although a full reroute has room (runs/partition-antennas.rst);
+- the 25 lines that the ECO's final stage repeats from the frozen final
+  stage, and the ECO copy's need for a git checkout.
 
 ## Running
 
