@@ -162,5 +162,6 @@ the own scripts (scan shift, four-state, flat timing and targets) are
 frozen with the design. The release is signed off by one ``make signoff
 SIGNOFF_RELEASE=--release`` from a clean clone with an empty build folder,
 which runs all four sign-off configurations with the release bars and every
-own script on the frozen and the ECO'd design. The bench and mutant
-weaknesses listed above stay as they are at 1.0.
+own script on the frozen and the ECO'd design. That run was made at commit
+39aafb9 and passed (runs/release-1.0.rst). The bench and mutant weaknesses
+listed above stay as they are at 1.0.

@@ -86,8 +86,8 @@ Verdicts
 ``make signoff`` exited 0 after 288 min (``real 288m15.659s``), and
 ``make handoff`` exited 0 after 2 min.
 
-Both frozen runs have ``release: true`` in their reports and ran the lock
-check. The ECO runs start in the patched copy (``build/eco/source``), which
+Both frozen runs have ``release: true`` in their reports and passed the
+lock check ("0 of 2 locked files are missing or changed"). The ECO runs start in the patched copy (``build/eco/source``), which
 has no lock beside it, so signoff lists ``lock`` as not applicable there.
 The copy's limit files are the project's own, which the patch does not
 touch, and the frozen runs compared those files with the lock.
@@ -115,6 +115,14 @@ ECO'd databases and the ECO runs' reports for the first time::
 
 The top ECO's levels check read the ECO partition's run of this same
 release, since both wrote to ``build/eco/signoff``.
+
+The target script used to accept a report only under the level's own run
+name, so the ECO runs' reports (``fcg_partition_eco``, ``fcg_top_eco``)
+were refused. It now reads the judged top module from the report. Given the
+partition's report in place of the top's, it fails as it should::
+
+    FAIL  check_reports could not run: build/release/fcg_partition/report.json is not a signoff report of fcg_top
+    check_targets: 1 failed
 
 Figures
 -------
