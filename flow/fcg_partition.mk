@@ -69,11 +69,16 @@ $(PARTITION_BUILD)/3_2_stitch.odb: $(PARTITION_BUILD)/3_1_place_gp.odb $(PARTITI
 $(PARTITION_BUILD)/scan_chains.txt: $(PARTITION_BUILD)/3_2_stitch.odb
 	@test -f $@
 
-$(PARTITION_BUILD)/3_3_place_dp.odb: $(PARTITION_BUILD)/3_2_stitch.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_COMMON) \
+# Spare cells for metal-only fixes, ahead of every repair
+$(PARTITION_BUILD)/3_3_spares.odb: $(PARTITION_BUILD)/3_2_stitch.odb $(PARTITION_FLOW)/spares.tcl flow/spare_cells.tcl \
+		$(PARTITION_COMMON)
+	$(call guarded,$(call PARTITION_STAGE,spares))
+
+$(PARTITION_BUILD)/3_4_place_dp.odb: $(PARTITION_BUILD)/3_3_spares.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,detail_place))
 
-$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_3_place_dp.odb $(PARTITION_FLOW)/repair_timing.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_4_place_dp.odb $(PARTITION_FLOW)/repair_timing.tcl $(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,repair_timing))
 
@@ -127,7 +132,8 @@ $(PARTITION_BUILD)/5_6_fix.odb: $(PARTITION_BUILD)/5_5_eco.odb $(PARTITION_BUILD
 	$(call guarded,$(call PARTITION_STAGE,fix,fix,ROUTED_STAGE=5_5_eco ECO_STAGE=5_6_fix))
 
 # Final database, DEF, netlist and SPEF
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_6_fix.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_COMMON) \
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/5_6_fix.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_FLOW)/outputs.tcl \
+		$(PARTITION_COMMON) \
 		$(PARTITION_SDC)
 	$(call guarded,$(call PARTITION_STAGE,final))
 
@@ -171,7 +177,8 @@ $(PARTITION_BUILD)/final.png: $(PARTITION_BUILD)/final.def $(PARTITION_FLOW)/pic
 		-rd database=$(PARTITION_BUILD)/final.def -rd lefs="$(PARTITION_LEFS)" \
 		-rd picture=$@ -rd width=480 -rd height=720 -rd routes=1
 
-# Floorplan and scan targets, on the placed database and on the one that CI stitches
+# Floorplan, scan and spare targets, on the placed database and on the one that CI stitches
+# and gives its spares
 PARTITION_CHECK = FLOORPLAN_ODB=$(PARTITION_BUILD)/2_1_outline.odb PLACED_ODB=$(1) \
 	SCAN_ORDER=$(PARTITION_BUILD)/scan_chains.txt \
 	openroad -no_init -no_splash -exit -threads $(PARTITION_THREADS) scripts/check_floorplan.tcl
@@ -179,8 +186,8 @@ PARTITION_CHECK = FLOORPLAN_ODB=$(PARTITION_BUILD)/2_1_outline.odb PLACED_ODB=$(
 partition-check: $(PARTITION_BUILD)/3_place.odb $(PARTITION_BUILD)/scan_chains.txt scripts/check_floorplan.tcl
 	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_place.odb)
 
-partition-check-floorplan: $(PARTITION_BUILD)/3_2_stitch.odb $(PARTITION_BUILD)/scan_chains.txt scripts/check_floorplan.tcl
-	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_2_stitch.odb)
+partition-check-floorplan: $(PARTITION_BUILD)/3_3_spares.odb $(PARTITION_BUILD)/scan_chains.txt scripts/check_floorplan.tcl
+	$(call PARTITION_CHECK,$(PARTITION_BUILD)/3_3_spares.odb)
 
 check-floorplan: partition-check-floorplan
 

@@ -90,6 +90,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PARTITION_VIEW_FILES) \
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/place.png
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/fcg_top/place.tcl flow/fcg_top/scan.tcl \
+		flow/fcg_top/spares.tcl flow/spare_cells.tcl \
 		$(PARTITION_VIEW_FILES)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/fcg_top/place.tcl)
 

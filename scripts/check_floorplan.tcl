@@ -408,6 +408,10 @@ if {$enables > 0} {
   pass "every scan enable on scan_en"
 }
 
+# Spare cells: about 4% of the synthesized cells
+source [file dirname [info script]]/check_spares.tcl
+check_spares $block 1100
+
 if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] failed"
   exit 1

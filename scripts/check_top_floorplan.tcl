@@ -92,6 +92,8 @@ proc matches_any {name patterns} {
   return 0
 }
 
+source [file dirname [info script]]/check_spares.tcl
+
 proc check_all {} {
   global channel_limit east_port_layers top_signal_layer supply_layer
   global partitions east_patterns north_patterns dbu
@@ -457,6 +459,9 @@ proc check_all {} {
       }
     }
   }
+
+  # Spare cells: about 2% of the synthesized cells
+  check_spares $block 200
 }
 
 if {[catch check_all message]} {

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::env(SCAN_FREE) 1
-open_stage 3_2_stitch.odb
+open_stage 3_3_spares.odb
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -42,4 +42,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db $build/3_3_place_dp.odb
+write_db $build/3_4_place_dp.odb

@@ -1,4 +1,4 @@
-# Partition as a small PNG: standard cells, SRAMs, halos and outline, and
+# Partition as a small PNG: standard cells, spare cells, SRAMs, halos and outline, and
 # with routes=1 the signal and clock wires on Metal2 to Metal5
 
 import pya
@@ -10,6 +10,7 @@ options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.special_routing_suffix = ".SPECIAL"
+options.lefdef_config.instance_property_name = 1
 placed = pya.Layout()
 placed.read(database, options)
 top = placed.top_cell()
@@ -20,12 +21,14 @@ picture_layout.dbu = placed.dbu
 picture_top = picture_layout.create_cell(top.name)
 wires = ("Metal2", "Metal3", "Metal4", "Metal5")
 layers = {}
-for name in ("outline", "halo", "cells", "sram") + wires:
+for name in ("outline", "halo", "cells", "spares", "sram") + wires:
     layers[name] = picture_layout.layer(pya.LayerInfo(name))
 picture_top.shapes(layers["outline"]).insert(top.bbox())
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
         picture_top.shapes(layers["sram"]).insert(instance.bbox())
+    elif str(instance.property(1)).startswith("spare_"):
+        picture_top.shapes(layers["spares"]).insert(instance.bbox())
     elif instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith("sg13g2_fill"):
         picture_top.shapes(layers["cells"]).insert(instance.bbox())
 for index in placed.layer_indexes():
@@ -47,6 +50,7 @@ styles = [
     ("outline", 0x404040, 1),
     ("halo", 0xf2d2c8, 0),
     ("cells", 0x6f9fd0, 0),
+    ("spares", 0xd02020, 0),
     ("sram", 0x8a7560, 0),
     ("Metal2", 0x3a9a3a, 0),
     ("Metal3", 0x2f5fb0, 0),

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::env(SCAN_FREE) 1
-open_stage 3_3_place_dp.odb
+open_stage 3_4_place_dp.odb
 
 # The setup margin covers the shift at legalization and leaves a little for
 # the clock tree. Hold is repaired again once the tree is built; here it

@@ -196,6 +196,7 @@ foreach band $bands {
 }
 
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 
 # Electrical repair
 estimate_parasitics -placement
