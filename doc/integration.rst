@@ -136,7 +136,7 @@ partitions', of which 24 mW is SRAM.
      - Run
    * - Block, top sign-off run
      - 141.957
-     - 140.394
+     - 140.393
      - ``power`` of ``fcg_top``
    * - One partition, its own sign-off run
      - 31.876
@@ -156,7 +156,7 @@ partitions', of which 24 mW is SRAM.
      - top run's macro power (1.1); partition run, four times (1.0)
    * - The top's own logic and clock tree
      - 14.5 (141.957 - 127.5)
-     - 12.724 (140.394 - 127.670)
+     - 12.723 (140.393 - 127.670)
      - difference of the two
 
 The 1.0 runs recorded the totals only, so its split inside the partition and
@@ -300,7 +300,15 @@ side of every partition port has 60% of the period and the partition keeps
 40% (4.284 ns and 2.856 ns of 7.14 ns), counted from the mean clock arrival
 inside the partition. The project's flat timing of the routed netlists with
 every partition's parasitics checks both modes and all four placements, and
-every budget was met, with the least slack 0.100 ns (``make flat-timing``).
+every budget was met, with the least slack 0.100 ns in 1.0 and 0.095 ns in
+1.1 (``make flat-timing``; runs/release-1.0.rst, runs/top-scan-ports.rst).
+The top's SDC counts its output ports' delays from the register at the mean
+clock arrival of the netlist that it is read with. With the partitions'
+netlists in place that register is one of a partition's, 0.27 ns earlier at
+slow than the spine register that the top's own runs choose, so a path from
+a partition output to a block port has that much less in flat timing. The
+top's last stage (``5_6_ports``) leaves room for it on those paths, the
+scan outputs of chains 0 to 8.
 The budgets matter only if the partition is ever placed on its own, so
 ``partition/fcg_partition_budget.sdc`` is handed over with it.
 
@@ -331,8 +339,9 @@ Corners and derates
 Every corner has an on-chip variation derate of 5% on cell and net delays,
 late and early. The kit's extraction rules are nominal only, so the slow and
 fast parasitics are scaled copies, which the sign-off tool notes. In the
-sign-off run of this release the top met setup by 0.098 ns at the slow corner
-and hold by 0.022 ns at the fast corner.
+sign-off run of release 1.0 the top met setup by 0.098 ns at the slow corner
+and hold by 0.022 ns at the fast corner; in the 1.1 build folder's run, by
+0.071 ns and 0.028 ns.
 
 What is estimated
 -----------------

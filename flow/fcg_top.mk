@@ -161,11 +161,22 @@ $(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/extract.tcl $(T
 		flow/fcg_top/extract.tcl)
 
 # Slow drivers on the paths short of margin, after the second round
-$(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl $(TOP_COMMON) $(TOP_BUDGET)
+$(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl \
+		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_size $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_5_size.log flow/fcg_top/eco_size.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_5_size.odb flow/fcg_top/final.tcl $(TOP_COMMON)
+# Partition outputs on the block's ports, against flat timing's reference
+$(TOP_BUILD)/5_5_size.spef: $(TOP_BUILD)/5_5_size.odb flow/fcg_top/extract.tcl $(TOP_COMMON)
+	$(call guarded,ROUTED_STAGE=5_5_size $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_5_extract.log \
+		flow/fcg_top/extract.tcl)
+
+$(TOP_BUILD)/5_6_ports.odb: $(TOP_BUILD)/5_5_size.odb $(TOP_BUILD)/5_5_size.spef flow/fcg_top/eco_ports.tcl \
+		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_BUDGET)
+	$(call guarded,ROUTED_STAGE=5_5_size ECO_STAGE=5_6_ports $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
+		-log $(TOP_BUILD)/5_6_ports.log flow/fcg_top/eco_ports.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_6_ports.odb flow/fcg_top/final.tcl $(TOP_COMMON)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/fcg_top/final.tcl)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

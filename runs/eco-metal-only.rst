@@ -342,7 +342,14 @@ of the 32 word registers. The frozen netlist passed the same check against
 the RTL without the patch (the partition's sign-off run), and the ECO'd
 netlist has the frozen netlist's 3,619 flip-flops with every pin on the same
 net. The check therefore stands open in signoff/pending as a 'tool:' row,
-and the project's ``make eco-delta`` stands in for it:
+and the project's ``make eco-delta`` stands in for it.
+
+In a later session the row was tried again with signoff 1.6d
+(``signoff run signoff/fcg_partition_eco.toml --only rtl -j 4`` in the
+patched copy, its own ``--out``, 77 s), on the same ECO'd database. The
+result was the same: 427 of 3,592 registers and 32 of 1,064 macro inputs
+differ, and the same 40 RTL and 20 netlist registers have no partner. The
+row stands. ``make eco-delta``:
 
 .. code-block:: text
 

@@ -251,3 +251,10 @@ and ``scan_out[1]`` ports. In 1.0 every budget was met, the least by
 README; it was not repaired in this run, since a repair needs another
 round of the top's timing ECO on these two paths (a smaller delay cell that
 still holds at the fast corner), which was not tried.
+
+Later, in runs/top-scan-ports.rst: the second path runs to the block's
+``scan_out[5]`` through 1.4 mm of wire and a ``buf_1`` output buffer, not
+through ``hold8561``; the cause of both misses is the reference register
+that the top's SDC chooses, which lies 0.27 ns later in the top's own timing
+than in flat timing. A stage after ``5_5_size`` (``5_6_ports``) now repairs
+such paths, and flat timing passes on the top rebuilt with it.

@@ -315,6 +315,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - 288 spare gates, no cell added, 1.16%, DEFs equal; rtl check open (tool)
+   * - `top-scan-ports`_
+     - top
+     - stage 5_6_ports, GDS, sign-off, own scripts
+     - +0.071 (signoff)
+     - 0.000
+     - +0.028
+     - 0
+     - 0
+     - 1 delay cell swapped, 4 buffers sized, none added; flat timing passes (least budget +0.095)
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -340,3 +349,4 @@ are estimates of what routing and the tree will leave.
 .. _release-1.0: release-1.0.rst
 .. _release-1.1-spares: release-1.1-spares.rst
 .. _eco-metal-only: eco-metal-only.rst
+.. _top-scan-ports: top-scan-ports.rst

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/budget.tcl
+source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
 open_stage $stage.odb
@@ -20,20 +21,6 @@ report_stage ${stage}_before_sizing
 # next drive strength of its cell. A cell that has no stronger version (the
 # kit's xor2, xnor2 and most complex gates) gets a buf_4 beside it that takes
 # over its loads. A partition's own output pin is left as it is.
-proc stronger {master} {
-  if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> base drive]} {
-    return ""
-  }
-  foreach step {2 4 8 16} {
-    if {$step > $drive} {
-      set bigger [[ord::get_db] findMaster ${base}_$step]
-      if {$bigger ne "NULL"} {
-        return $bigger
-      }
-    }
-  }
-  return ""
-}
 
 proc slow_drivers {margin slow_edge} {
   set drivers {}
@@ -56,11 +43,7 @@ proc slow_drivers {margin slow_edge} {
   return $drivers
 }
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+lock_placed $block
 operating_mode
 set drivers [slow_drivers 0.1 0.3]
 time_partitions_by_budget $build/partition_clock.txt
@@ -164,30 +147,9 @@ foreach iterm $outputs {
   incr isolated
 }
 puts "partition outputs buffered at their pins: $isolated"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+place_changed $block
 
-# Every net on a changed cell is routed again. No other cell moves.
-set rerouted 0
-foreach name [dict keys $changed] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-puts "nets to route again: $rerouted"
+destroy_changed_wires $block [dict keys $changed]
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt
 
 route_with_antennas $::env(ECO_STAGE)

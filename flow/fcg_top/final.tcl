@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-open_stage 5_5_size.odb
+open_stage 5_6_ports.odb
 
 # Fill
 # Filler cells only, no decaps.

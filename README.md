@@ -29,7 +29,10 @@ added, removed, resized or moved. In the build folder both levels with
 spares have been rebuilt to GDS and gave SIGNOFF PASS (without the release
 bars), and the metal-only ECO has been routed, checked and run through
 sign-off, where one check of the ECO'd partition stands open
-(runs/release-1.1-spares.rst, runs/eco-metal-only.rst). Its release run from
+(runs/release-1.1-spares.rst, runs/eco-metal-only.rst). A last stage of
+the top's flow then repaired two scan-output budgets that flat timing had
+missed, and the top and the ECO'd top were judged again
+(runs/top-scan-ports.rst). Its release run from
 a clean clone has not been made, so 1.1 is not signed off; the Status
 section lists what is open.
 
@@ -69,7 +72,7 @@ parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | +0.034 ns |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | +0.033 ns (fast) |
 | Partition DRC, LVS, antennas | clean | clean | clean |
-| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | +0.069 ns |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | +0.071 ns |
 | Top hold, all corners | 0 | +0.022 ns (fast) | +0.028 ns (fast) |
 | Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | clean, as in 1.0 |
 | Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | the same outlines |
@@ -77,7 +80,7 @@ parasitics at the sign-off corners with 5% OCV.
 | Channels between partitions | at most 40 um | 37.8 um | 37.8 um |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | 0.063% |
 | Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | 0.196%, 0.26% with the partition's |
-| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | func setup +0.034 ns, hold +0.028 ns; two scan-output budgets missed (open, see Status) |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | func setup +0.034 ns, hold +0.028 ns, every budget met (least +0.095 ns, `u_part0` scan output) after the top's stage 5_6_ports (runs/top-scan-ports.rst) |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | 32,382 |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | 11,376 |
 | ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, none removed, resized or moved, 1.12% of the patched RTL's 32,835 cells; three runs give equal DEFs | metal only: no cell added, removed, resized or moved; 382 changed instances, 1.16% (`make eco-share`); two runs give equal DEFs |
@@ -125,26 +128,28 @@ Release 1.1 is not signed off. Closed in the build folder's runs:
   limit), two runs with byte-identical DEFs, the frozen check passing with
   TopVia1 to TopMetal2 and the base layers held, insertion delay moved by
   0.001 ns and flat hold unchanged (`make eco-before-top`), no item from the
-  kit's stricter antenna deck (runs/eco-metal-only.rst).
+  kit's stricter antenna deck (runs/eco-metal-only.rst);
+- the flat timing's two scan-output budgets that the first 1.1 top missed
+  (by 0.090 and 0.052 ns): the top's new stage 5_6_ports swaps one hold
+  delay cell and sizes four port-path buffers, with no cell added or moved;
+  the rebuilt top got SIGNOFF PASS (30 passed), and flat timing, scan shift,
+  four-state and targets pass on it (runs/top-scan-ports.rst).
 
 Open for 1.1:
 
 - signoff's rtl check of `fcg_partition_eco` fails: it finds no partner for
   40 registers of the patched RTL, in modules the patch leaves alone, for
   the frozen netlist too, which passes it against the RTL without the
-  patch. It stands in signoff/pending as a 'tool:' row, and `make eco-delta`
-  stands in for it. With the row the run gives SIGNOFF OPEN (29 passed;
+  patch. Tried again with signoff 1.6d, it gives the same. It stands in
+  signoff/pending as a 'tool:' row, and `make eco-delta` stands in for it. With the row the run gives SIGNOFF OPEN (29 passed;
   open: rtl). The scan shift, four-state,
   target, share and delta scripts pass on the ECO'd design;
-- the flat timing script misses two scan-output budgets in mode func, by
-  0.090 ns (`u_part0/scan_out[0]`) and 0.052 ns (`u_part2/scan_out[1]`),
-  on the frozen and the ECO'd design alike; every flat path meets timing
-  (runs/release-1.1-spares.rst);
 - the ECO changes Via4 and Metal5 on three rewired nets as well as Metal1 to
   Metal4 and Via1 to Via3;
-- `fcg_top_eco`: SIGNOFF OPEN (30 passed; open: levels), since the ECO'd
+- `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
+  applicable in the run that renewed the record), since the ECO'd
   partition's run is not PASS; its pending row follows the rtl row
-  (runs/eco-metal-only.rst);
+  (runs/eco-metal-only.rst, runs/top-scan-ports.rst);
 - the release run from a clean clone with `--release`, its comparison of
   DEFs with the build folder, and `make handoff` for 1.1.
 
