@@ -324,6 +324,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - 1 delay cell swapped, 4 buffers sized, none added; flat timing passes (least budget +0.095)
+   * - `partition-clean-clone-1.1`_
+     - partition, its ECO
+     - clean clone: GDS, views, sign-off with release bars
+     - +0.034 (signoff)
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - SIGNOFF PASS with ``--release``; DEF, netlist, views equal to the build folder's
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -350,3 +359,4 @@ are estimates of what routing and the tree will leave.
 .. _release-1.1-spares: release-1.1-spares.rst
 .. _eco-metal-only: eco-metal-only.rst
 .. _top-scan-ports: top-scan-ports.rst
+.. _partition-clean-clone-1.1: partition-clean-clone-1.1.rst

@@ -1,0 +1,72 @@
+1.1 partition and its ECO from a clean clone (not the release run)
+=================================================================
+
+Release 1.1's run (``make signoff SIGNOFF_RELEASE=--release; make handoff``
+from a clean clone) takes about five hours, longer than was left in the
+session after the top's stage ``5_6_ports`` (runs/top-scan-ports.rst), so it
+was not started. This record covers a smaller run of the same kind: a clean
+clone of commit ed9d712, an empty build folder, the locked limits in a
+folder beside the clone, the frozen partition built to GDS and its views,
+the partition's sign-off run with the release bars, and then the metal-only
+ECO of the partition with its sign-off run with the release bars. The top
+was not built in it.
+
+Commands, in the clone, on this machine (15 cores), while the CI script ran
+in another clean clone:
+
+.. code-block:: text
+
+   make partition-final partition-views                     # 8 threads
+   signoff run signoff/fcg_partition.toml -j 8 --release --out build/signoff/fcg_partition
+   make eco-signoff-partition SIGNOFF_RELEASE=--release     # ECO on 4 threads, signoff -j 8
+
+The partition's sign-off was called directly, because ``make
+signoff-partition`` writes the partition's feed points from the top's final
+database first, and the top was not built; the committed feed file, which
+the build folder's top gave unchanged, was read instead.
+
+Frozen partition
+----------------
+
+Started 21:31 UTC, 89 minutes to the end of the sign-off run (user time
+519 minutes).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fcg_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report has ``release: true``. Setup +0.034 ns, hold +0.033 ns, power
+31.917 mW, cell area 588,849 um2, as in runs/signoff.csv (the record check
+compared 18 figures).
+
+Compared with the build folder's files (MD5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Clone against build folder
+   * - ``3_place.odb``, ``4_cts.odb``, ``5_3_route.odb``, ``5_4_eco.odb``, ``5_5_eco.odb``
+     - equal
+   * - ``final.def``, ``final.v``
+     - equal (b384b94b..., c392009e...)
+   * - ``fcg_partition.lef`` and the slow, typical and fast Liberty views
+     - equal
+   * - ``final.spef``
+     - differs only in its ``*DATE`` line
+   * - ``final.gds``
+     - differs in 1,560 bytes; read record by record with the dates of
+       BGNLIB and BGNSTR left out, the two files are equal (4,647,600
+       records; a comparison script written for this check and not kept in
+       the project)
+
+ECO of the partition
+--------------------
+
+Started 23:12 UTC in the same clone, after the frozen partition. Its
+result is added below when the run has ended; until then this section
+records only that the patched copy's resynthesis gave the same database
+checksum as the build folder's (``1_synth`` sha1 6e80c188eb86c382d203).

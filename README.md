@@ -151,7 +151,12 @@ Open for 1.1:
   partition's run is not PASS; its pending row follows the rtl row
   (runs/eco-metal-only.rst, runs/top-scan-ports.rst);
 - the release run from a clean clone with `--release`, its comparison of
-  DEFs with the build folder, and `make handoff` for 1.1.
+  DEFs with the build folder, and `make handoff` for 1.1. A smaller run of
+  the same kind, a clean clone of ed9d712 with the lock beside it, built the
+  frozen partition to GDS with DEF, netlist, abstract and timing views
+  byte for byte the build folder's, and gave SIGNOFF PASS with `--release`
+  for `fcg_partition` (runs/partition-clean-clone-1.1.rst). `make handoff`
+  has run in the build folder only.
 
 These weaknesses from 1.0 stay, and are listed in doc/integration.rst and in
 the run records:
