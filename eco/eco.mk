@@ -19,7 +19,10 @@ eco-source: $(ECO_STAMP)
 # prerequisites, because some of them (the feeds files) are targets of the
 # flow, and make would rebuild the layouts to remake them. The patch is
 # applied without fuzz, so a change near one of its hunks stops the build
-# instead of landing in the wrong place.
+# instead of landing in the wrong place. The vectors are made by the copy's
+# generator itself, not by a recursive make: make -n runs every recipe line
+# that names $(MAKE), and passes -n on, so a dry run once wrote the stamp
+# over a copy without its patched vectors.
 $(ECO_STAMP): eco-inputs
 	@set -o pipefail; inputs="$(ECO_PATCH) $(ECO_MAKEFILE) $$(git ls-files | tr '\n' ' ')"; \
 	if scripts/stage_guard check $@ $$inputs; then echo "$@: inputs unchanged"; \
@@ -27,7 +30,7 @@ $(ECO_STAMP): eco-inputs
 		&& git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_SOURCE) \
 		&& { patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) \
 			|| { echo "eco: $(ECO_PATCH) does not apply to the tracked files" >&2; exit 1; }; } \
-		&& $(MAKE) --no-print-directory -C $(ECO_SOURCE) vectors \
+		&& (cd $(ECO_SOURCE) && $(PYTHON) model/make_vectors.py) \
 		&& touch $@ && scripts/stage_guard write $@ $$inputs; fi
 
 # The layout ECO synthesizes the rounding module from the copy.

@@ -66,7 +66,50 @@ Compared with the build folder's files (MD5):
 ECO of the partition
 --------------------
 
-Started 23:12 UTC in the same clone, after the frozen partition. Its
-result is added below when the run has ended; until then this section
-records only that the patched copy's resynthesis gave the same database
-checksum as the build folder's (``1_synth`` sha1 6e80c188eb86c382d203).
+Started 23:12 UTC in the same clone, after the frozen partition:
+``make eco-signoff-partition SIGNOFF_RELEASE=--release``, 52 minutes
+(resynthesis of the patched copy, binding, four routing rounds, transfer,
+final stage, GDS and views, then the sign-off run).
+
+The ECO's layout came out as in the build folder (MD5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Clone against build folder
+   * - ``4_transfer.odb``
+     - equal (94ae3dbf...)
+   * - ``final.def``, ``final.v``
+     - equal (6b510d7f..., 86bf737e...)
+   * - ``fcg_partition.lef``, slow Liberty view
+     - equal
+   * - ``resynth.v`` (the patched RTL's synthesis)
+     - differs only in the source paths of its ``src`` attributes
+
+Its sign-off run failed, and not only on the rtl row:
+
+.. code-block:: text
+
+   FAIL  bench        4 of 14 items passed, 32 s
+         fail run/test=lane_rounding: BENCH FAIL 1 errors, first: vectors missing in tests/cases/part_lane_rounding/ ...
+   SIGNOFF FAIL fcg_partition_eco (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, rtl, power, ir, goals, record; not applicable: lock, rebuilt, levels, faults
+
+Cause: before the run, ``make -n eco-signoff-partition`` had been run in
+the clone to list its steps. make -n still runs a recipe line that names
+``$(MAKE)``, and the patched copy's recipe was one such line: it copied and
+patched the project, ran ``make vectors`` in the copy with -n passed on (so
+no vectors were made), and wrote the copy's stamp. The real run then took
+the copy as current, and the benches ran the patched RTL against the
+unpatched cases, so bench, gatesim, coverage and mutants failed, and power,
+IR drop and goals, which read the bench's activity, with them. The layout
+checks (design, size, structure, placement, crossings, antenna, equiv,
+grid, parasitics, corners, slack, electrical, exceptions, clocks,
+constrained, sdc, macros, frozen, routing, drc, lvs) passed. Under
+``--release`` the rtl row fails, since nothing may stand open.
+
+eco/eco.mk now runs the copy's vector generator directly instead of a
+recursive make. In the clone, with that change, ``make -n eco-source`` left
+the stamp as it was, and ``make eco-source`` then made the copy again with
+``tests/cases/part_lane_rounding`` (3.6 s).
