@@ -113,3 +113,29 @@ eco/eco.mk now runs the copy's vector generator directly instead of a
 recursive make. In the clone, with that change, ``make -n eco-source`` left
 the stamp as it was, and ``make eco-source`` then made the copy again with
 ``tests/cases/part_lane_rounding`` (3.6 s).
+
+With the copy made again, ``make eco-signoff-partition
+SIGNOFF_RELEASE=--release`` ran once more in the clone (7 minutes; the
+resynthesis ran again since the copy's stamp had changed, and every ECO
+stage found its inputs unchanged):
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 33 s
+   PASS  gatesim      22 of 22 items passed, 203 s
+   PASS  frozen       11 of 11 items passed, 156 s
+   PASS  power        3 of 3 items passed, 269 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fcg_partition_eco (not signed off): 29 passed; failed: rtl; not applicable: lock, rebuilt, levels, faults
+
+So under the release bars only the rtl row, which stands open as a 'tool:'
+row (signoff/pending), keeps the ECO'd partition from passing, and with it
+``fcg_top_eco``, whose levels check reads this run. The CI script then
+passed on a clean clone of b14af4c (12 minutes).
+
+Not run here
+------------
+
+The top, the reassembled top, the own scripts, the sign-off runs of the
+top levels and ``make handoff`` were not run in the clone; they remain for
+the release run.

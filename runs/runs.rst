@@ -332,7 +332,7 @@ are estimates of what routing and the tree will leave.
      - +0.033
      - 0
      - 0
-     - SIGNOFF PASS with ``--release``; DEF, netlist, views equal to the build folder's
+     - partition SIGNOFF PASS with ``--release``; its ECO equal to the build folder's, failing only on the rtl tool row under ``--release``; DEFs equal
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst

@@ -155,8 +155,11 @@ Open for 1.1:
   the same kind, a clean clone of ed9d712 with the lock beside it, built the
   frozen partition to GDS with DEF, netlist, abstract and timing views
   byte for byte the build folder's, and gave SIGNOFF PASS with `--release`
-  for `fcg_partition` (runs/partition-clean-clone-1.1.rst). `make handoff`
-  has run in the build folder only.
+  for `fcg_partition`; its metal-only ECO gave DEF and netlist byte for
+  byte the build folder's, and its sign-off run with `--release` failed only
+  on the rtl row, which the release bars don't let stand open
+  (runs/partition-clean-clone-1.1.rst). `make handoff` has run in the build
+  folder only.
 
 These weaknesses from 1.0 stay, and are listed in doc/integration.rst and in
 the run records:
