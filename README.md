@@ -141,9 +141,10 @@ Open for 1.1:
   40 registers of the patched RTL, in modules the patch leaves alone, for
   the frozen netlist too, which passes it against the RTL without the
   patch. Tried again with signoff 1.6d, it gives the same. It stands in
-  signoff/pending as a 'tool:' row, and `make eco-delta` stands in for it. With the row the run gives SIGNOFF OPEN (29 passed;
-  open: rtl). The scan shift, four-state,
-  target, share and delta scripts pass on the ECO'd design;
+  signoff/pending as a 'tool:' row, and `make eco-delta` stands in for it.
+  With the row the run gives SIGNOFF OPEN (29 passed; open: rtl), and under
+  `--release`, which lets nothing stand open, SIGNOFF FAIL. The scan shift,
+  four-state, target, share and delta scripts pass on the ECO'd design;
 - the ECO changes Via4 and Metal5 on three rewired nets as well as Metal1 to
   Metal4 and Via1 to Via3;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
