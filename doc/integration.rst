@@ -289,8 +289,9 @@ two-stage synchronizer in their own domain. Each must be held low for at least
   frame that was being received or answered is lost. An access that the core
   has already taken completes without an answer.
 
-After either reset ``CONTROL.enable`` is 0 until software sets it. The
-interface document gives the exact behaviour in its Resets section.
+After a core reset ``CONTROL.enable`` is 0 until software sets it. A ring reset
+alone leaves it as it was. The interface document gives the exact behaviour in
+its Resets section.
 
 Budgets
 -------

@@ -102,7 +102,9 @@ receive FIFO holds a word, and ``STATUS.overrun`` is set and
 without a count. A partition counts as busy from the start until its last
 coefficient has left it, during its RAM init after reset, and while its filter
 steps are still running. The sustained rate is one request every
-``1024 / LANES`` cycles.
+``1024 / LANES`` cycles. With ``CONTROL.enable`` at 1, outside the RAM init and
+without backpressure, a request ``1024 / LANES`` cycles or more after the last
+one taken is taken. An earlier one may be taken or ignored.
 
 Register ring
 -------------
@@ -132,10 +134,11 @@ Request frame, 8 bytes, most significant byte first:
 A frame whose first byte is not ``0x21`` is forwarded unchanged, one cycle
 later. A frame for the FCG is not forwarded. The node answers it with a
 response frame of 8 bytes on ``ring_out``: byte 0 is ``0xA1``, byte 1 the
-status, bytes 2 and 3 the address, and bytes 4 to 7 the read data (for a
-write, the data written). A read with a status other than ``0x00`` answers
-with data 0. When the core is in reset the status is ``0x02``, whatever else is
-wrong with the request. A frame for the FCG that ends before its eighth byte
+status, bytes 2 and 3 the address, and bytes 4 to 7 the read data, or for a
+write the request's write data as sent, whatever the status. A read or an
+unknown command answered with a status other than ``0x00`` has data 0. When
+the core is in reset the status is ``0x02``, whatever else is wrong with the
+request. A frame for the FCG that ends before its eighth byte
 is dropped without an answer, and bytes after the eighth are ignored.
 
 .. list-table:: Response status
@@ -148,12 +151,13 @@ is dropped without an answer, and bytes after the eighth are ignored.
    * - ``0x01``
      - Error: unmapped address, a write to a read-only register, or an unknown command. Nothing was written.
    * - ``0x02``
-     - The core was in reset, or went into reset before it took the access. Nothing was written.
+     - The core was in reset, or went into reset before its answer reached the ring side. Nothing written survives.
 
 From the node's first look at a request until the last byte of its answer has
-left, the node ignores every byte on ``ring_in``. The answer needs at least 10
-``ring_clk`` cycles after the last request byte, and longer while a partition's
-RAM is busy (up to about 60 cycles during the RAM init after a core reset).
+left, the node ignores every byte on ``ring_in``. With both clocks at their
+nominal rates, the first answer byte leaves at least 4 ``ring_clk`` cycles after
+the last request byte (8 for a top register, 9 for a partition access), at most
+11 outside the RAM init and at most 50 during it.
 
 Resets
 ------
@@ -166,10 +170,11 @@ clock after the port rises. Each reset must be held low for at least 160 ns.
 Core reset alone (``rst_n``):
   The top's core registers, all four partitions and their RAMs are reset.
   ``coef_valid`` is 0, update requests are ignored and the ring node answers
-  every access with status ``0x02``. An access that the ring side had already
-  passed to the core is answered with ``0x02`` as well. After reset each
-  partition clears its four RAMs, which takes 256 cycles, and every register
-  holds its reset value. Factors and filter coefficients must be loaded again.
+  every access with status ``0x02``. An access whose answer has not reached
+  the ring side when the core reset does is answered with ``0x02`` as well.
+  After reset each partition clears its four RAMs, which takes 256 cycles, and
+  every register holds its reset value. Factors and filter coefficients must be
+  loaded again.
 
 Ring reset alone (``ring_rst_n``):
   The ring node and the ring side of the bridge are reset. ``ring_out_frame``
@@ -182,8 +187,8 @@ First cycles after reset:
   A frame whose first byte arrives before the ring node has left reset, or
   that was already running when it left reset, is dropped whole without an
   answer. An update request before the core has left reset is ignored. After
-  reset ``CONTROL.enable`` is 0, so update requests are ignored until software
-  sets it.
+  a core reset ``CONTROL.enable`` is 0, so update requests are ignored until
+  software sets it. A ring reset alone leaves it as it was.
 
 Top-level registers
 -------------------
@@ -306,25 +311,33 @@ free RAM cycle. After a core reset the RAMs are cleared, which takes 256
 cycles, and such accesses wait until that is done (``STATUS.init_done``).
 
 ``FILTER_HOLD`` bit t holds the Doppler filters of local tap t: while it is 1,
-each filter step of a stream of tap t writes zero states, so the tap's x
-values fall to zero within four updates.
-Software sets the bit, writes the tap's nine coefficients and clears the bit,
-so that a filter never runs with a half-loaded coefficient set.
+each filter step of a stream of tap t writes zero states, so each stream's x
+is zero from the fourth update after its first held step, and the whole tap's
+from the eighth update that starts with the bit set. Software sets the bit,
+writes the tap's nine coefficients and clears the bit, so that a filter never
+runs with a half-loaded coefficient set. At the partition's configuration bus
+the clearing write must come at least 100 cycles after the ninth coefficient
+write is done. Two ring writes are always further apart.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
 
 - A factor write during an update is used by every lane read after it. An
-  update that sees part of a new factor is a mixed update. Software loads
-  factors between updates or accepts one mixed update.
+  update that sees part of a new factor is a mixed update. A factor load over
+  the ring spans many update periods, so software clears ``CONTROL.enable``
+  while it loads, or accepts mixed updates until the load is done.
 - A coefficient write during an update is used by every filter step that
   loads the tap's coefficients after the write. The filter loads a tap's
   coefficients once per update, before its first step of that tap.
+- A ``FILTER_HOLD`` write during an update is used by every filter step after
+  it.
+- A ``GAIN`` write during an update is used by every word of the tap that
+  reaches the gain after it.
 - On every RAM the order of priority is: init, then lane or interpolator
   reads, then filter reads and writes, then configuration accesses. Outside
-  the init a configuration access is answered within about 15 cycles of
-  ``cfg_valid``, because coefficient accesses can wait behind the filter's
-  coefficient loads.
+  the init ``cfg_done`` comes at most 15 cycles after ``cfg_valid``, because
+  a coefficient access can wait up to 10 cycles behind the filter's load of a
+  tap's nine coefficients and one state access.
 - A write of 1 to a sticky ``STATUS`` bit in the same cycle as the event that
   sets it leaves the bit set.
 - Reads of ``FACTOR`` and ``COEF`` return the RAM's contents, so a read after
@@ -357,7 +370,7 @@ Partition ports
      - One-cycle update start
    * - ``upd_busy``
      - out
-     - Busy (see `Update requests`_). The top treats it as 1 for the first four cycles after it sends ``upd_start``, because of the boundary registers.
+     - Busy (see `Update requests`_). It is 1 from the second cycle after ``upd_start``. The top treats it as 1 for the first four cycles after it sends ``upd_start``, because of the boundary registers.
    * - ``upd_overrun``
      - out
      - Level of the partition's sticky ``STATUS.overrun``: a start arrived while busy and was ignored

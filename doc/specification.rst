@@ -399,9 +399,9 @@ count about 3 cycles of input register and edge detect, 2 of start across the
 boundary, 816 of lane work, 8 of lane pipeline, 3 across the boundary, 1 in the
 receive FIFO, 4 for the merge of the four partitions' last words, 3 of gain and
 3 in the east channel, so about 843 cycles against a bound of 1024 + 16. The
-first update after reset can take about 40 cycles more when it starts right
-after the RAM init, because the lanes then wait for their first x bank. With
-two lanes it is about 440 cycles against 528.
+first update after reset can take about 40 cycles more (about 80 with two
+lanes) when it starts right after the RAM init, because the lanes then wait for
+their first x bank. With two lanes it is about 440 cycles against 528.
 
 Clocks, resets and scan
 -----------------------
@@ -474,8 +474,9 @@ A tie (``acc[14:0] = 0x4000``) rounds up only when ``acc[15]`` is 1, so that
 ties go to the even neighbour. For example ``acc = 0x0C000`` (1.5 LSB) gives
 2, ``acc = 0x14000`` (2.5 LSB) also gives 2, and ``acc = 0x13FFF`` gives 2
 and ``0x14001`` gives 3. Any accumulator above 32767.5 LSB gives 32767, and
-any below -32768.5 LSB gives -32768. The sticky overflow flag is unchanged,
-so a saturated row also sets it.
+any below -32768.5 LSB gives -32768. The sticky overflow flag is unchanged.
+Every row that saturates sets it, except one with ``acc`` from 0x3FFFC000 to
+0x3FFFFFFF, which rounds to 32768 and is saturated to 32767.
 
 The RTL change is ``eco/lane_rounding.patch``. It adds the module
 ``fcg_round_saturate`` (one instance per part, ``u_round_real`` and
