@@ -156,8 +156,9 @@ is dropped without an answer, and bytes after the eighth are ignored.
 From the node's first look at a request until the last byte of its answer has
 left, the node ignores every byte on ``ring_in``. With both clocks at their
 nominal rates, the first answer byte leaves at least 4 ``ring_clk`` cycles after
-the last request byte (8 for a top register, 9 for a partition access), at most
-11 outside the RAM init and at most 50 during it.
+the last request byte (8 for a read or write of a top register and 9 for one of
+a partition register or memory, unless the status is ``0x02``), at most 11
+outside the RAM init and at most 50 during it.
 
 Resets
 ------
