@@ -27,11 +27,15 @@ model-test:
 include flow/fcg_partition.mk
 include flow/fcg_top.mk
 include scripts/checks.mk
+include scripts/lanes.mk
 
 # Lane rounding ECO on the frozen databases
 include flow/fcg_partition_eco.mk
 include eco/eco.mk
 include flow/fcg_top_eco.mk
+
+# Strict antenna check of the layouts, after the flow's and the ECO's folders
+include scripts/antenna.mk
 
 # Hand-off views
 include flow/handoff.mk
@@ -55,11 +59,12 @@ check-floorplan-all: check-floorplan check-top-floorplan
 
 # CI routes nothing, so the top is synthesized and placed on the placed
 # partition's views, in folders of its own.
-CI_TARGETS = model-test four-state function partition-ci signoff-early check-floorplan-all eco-model-test eco-function
+CI_TARGETS = model-test four-state function lanes2 antenna-strict-selftest partition-ci signoff-early check-floorplan-all \
+	eco-model-test eco-function
 
 ci:
 	$(MAKE) --no-print-directory PARTITION_VIEW_SOURCE=placed PARTITION_VIEWS=$(CI_OUT)/partition_views \
-		TOP_BUILD=$(CI_OUT)/fcg_top $(CI_TARGETS)
+		TOP_BUILD=$(CI_OUT)/fcg_top LANES_OUT=$(CI_OUT)/lanes2 $(CI_TARGETS)
 
 # Sign-off
 # Both levels are rebuilt to GDS and judged by signoff, the partition first,
@@ -68,7 +73,8 @@ ci:
 # With -k every step runs even when one before it failed, and the target
 # still fails at the end.
 SIGNOFF_STEPS = signoff-partition signoff-top four-state scan-shift-partition scan-shift-top flat-timing targets \
-	eco-signoff-partition eco-signoff-top eco-checks
+	antenna-strict-partition antenna-strict-top eco-signoff-partition eco-signoff-top eco-checks \
+	antenna-strict-partition-eco antenna-strict-top-eco
 
 .PHONY: $(SIGNOFF_STEPS)
 

@@ -124,9 +124,29 @@ simulation on the netlists:
    * - ``fcg_reset_sync.sv`` line 23, ``test_mode`` high
      - the scan shift simulation, on the netlists
 
-Not covered yet: the saturation of ``OVERRUN_COUNT`` at 65535, a
-write-1-to-clear in the same cycle as the event that sets the bit, and
-``LANES = 2`` in signoff's bench (it was run by hand, all runs passing).
+Not covered yet: the saturation of ``OVERRUN_COUNT`` at 65535, and a
+write-1-to-clear in the same cycle as the event that sets the bit.
+
+Two lanes
+---------
+
+signoff's bench, mutants and coverage run the design as it stands, with one
+lane, so the ``LANES == 2`` branches of the RTL are switched off there and
+no mutant or line of them is counted. ``make lanes2`` covers them, in CI. It
+copies the RTL, sets both the partition's ``LANES`` default and the top's
+``LANES`` to 2 in the copy, builds both benches with Verilator and runs
+every run of each, judged as signoff judges a run. The top's workload must
+then print 2 lanes and a 512-cycle period and meet the same goals as one
+lane, and the partition's workload at least 0.99 products per cycle.
+
+A fault inside a two-lane branch is planted by
+``tests/faults/filter_lanes2_product.patch``: in slot 0 of the filter's
+issue case the second multiplier no longer gets product 2 (``b1a * x``).
+Every run at one lane still passes. ``make lanes2`` fails on it, with
+wrong coefficients in 10 of its 19 runs (the top's workload and rounding
+runs among them), and the patch stands as a ``[[fault]]`` of ``fcg_top``,
+so signoff's faults check plants it in every whole run of the top
+(runs/lanes2-bench.rst).
 
 Lane rounding ECO
 -----------------

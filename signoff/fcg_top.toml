@@ -24,3 +24,12 @@ name = "fcg_partition"
 lef = "$views/fcg_partition.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$views/fcg_partition_slow.lib", typical = "$views/fcg_partition_typ.lib", fast = "$views/fcg_partition_fast.lib" }
+
+# Two lanes
+# signoff's bench runs the design as it stands, with one lane, so a fault
+# inside a LANES = 2 branch shows only in make lanes2, which builds both
+# benches on a copy of the RTL with two lanes.
+[[fault]]
+patch = "tests/faults/filter_lanes2_product.patch"
+command = "make lanes2 LANES_OUT=build/lanes2_fault"
+says = "LANES2 FAIL"
