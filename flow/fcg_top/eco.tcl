@@ -132,9 +132,11 @@ scan_free
 foreach name $held {
   unset_dont_touch [get_cells $name]
 }
-follow_partition_diodes
+partition_diodes
+global_connect
 detailed_placement
 check_placement -verbose
+report_partition_diodes
 
 # The wires of each net whose pins changed or moved are taken out, so that
 # the router draws them again.

@@ -202,6 +202,7 @@ dict for {port entry} [port_paths] {
 }
 
 place_changed $block
+report_partition_diodes
 
 destroy_changed_wires $block [dict keys $changed]
 end_incremental_route $reports/$::env(ECO_STAGE)_congestion.rpt

@@ -148,6 +148,7 @@ foreach iterm $outputs {
 }
 puts "partition outputs buffered at their pins: $isolated"
 place_changed $block
+report_partition_diodes
 
 destroy_changed_wires $block [dict keys $changed]
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt

@@ -9,6 +9,7 @@ open_stage 5_6_ports.odb
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+report_partition_diodes
 
 # Net names
 # insert_buffer numbers buffer and net names from one counter, so a net can

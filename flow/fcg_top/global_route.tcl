@@ -9,49 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Partition antennas
-# A gate that a partition output drives joins the driver's diffusion only on
-# the pin layer, often Metal5, so the top wires below it charge the gate
-# alone, and a diode goes beside it. The inputs have a diode of the
-# partition's own behind them, and check_antennas finds none of their nets
-# short without the diodes placed here. They stay all the same, because a
-# run without them overflowed in the incremental routing after hold repair.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode diodes
-  set inst [odb::dbInst_create $block $diode partition_antenna_$diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr diodes
-}
-
-set spine_gap [expr {round(6.0 * $dbu)}]
-foreach name {u_part0 u_part1 u_part2 u_part3} {
-  set partition [$block findInst $name]
-  set step [expr {[$partition getOrient] eq "MY" ? $spine_gap : -$spine_gap}]
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [expr {[$box xCenter] + $step}] [$box yCenter]
-    } else {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          lassign [[$sink getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "partition antennas: $diodes diodes"
+# Diodes beside the gates that partition outputs drive and beside the
+# partition inputs (setup.tcl).
+partition_diodes
 global_connect
 detailed_placement
 check_placement -verbose
+report_partition_diodes
 
 # Global routing
 # Metal2 and Metal3 keep 35% and 40% of their tracks free for pin access in
@@ -104,8 +68,10 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 global_route -start_incremental
-follow_partition_diodes
+partition_diodes
+global_connect
 detailed_placement
+report_partition_diodes
 end_incremental_route $reports/5_1_congestion_repair.rpt
 
 # Second setup pass

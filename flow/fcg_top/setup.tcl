@@ -401,49 +401,177 @@ proc remove_rebuffer_chains {} {
   }
 }
 
-# Partition antennas after a repair
-# A diode that went in beside a gate driven by a partition output stays on
-# the partition's net when a repair puts a buffer ahead of that gate. The
-# net then keeps a stub to the old place: part_cfg_rdata[93] ran 650 um past
-# its new hold buffer to such a diode, and that buffer's input kept a Metal4
-# antenna ratio of 1226 through three rounds of repair_antennas. A diode
-# farther than 20 um from every gate of its net moves beside the nearest one.
-proc follow_partition_diodes {} {
+# Partition antennas
+# A gate that a partition output drives joins the driver's diffusion only on
+# the pin layer, Metal3 or Metal5, and inside the partition, so the top's
+# wires below that layer charge the gate alone, which check_antennas can't
+# see through the abstract. Every such gate gets a diode of its own, set
+# beside it so that the router can join the two on the lowest metals, and
+# every partition input gets one 6 um from its pin in the spine. The rows
+# beside the pin clusters are full, so the legalizer moves most of these
+# diodes, up to about 100 um. Repairs put buffers ahead of these gates and
+# pins, so this runs again after each repair and before the legalizer: a
+# gate or pin without a diode within 5 um takes a diode of its net that
+# serves nothing, else a new one, and a diode that serves nothing or whose
+# net no longer reaches a partition is removed.
+proc partition_diode_targets {} {
   set block [ord::get_db_block]
-  set near [expr {20 * [$block getDbUnitsPerMicron]}]
+  set spine_gap [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+  set targets [dict create]
+  foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock]} {
+      continue
+    }
+    set step [expr {[$partition getOrient] eq "MY" ? $spine_gap : -$spine_gap}]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {[$box xCenter] + $step}]
+        dict lappend targets [$net getName] [list $x [$box yCenter] $x [$box yCenter]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          set master [$cell getMaster]
+          if {![$sink isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          set box [$cell getBBox]
+          dict lappend targets [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMin]]
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Distance from a diode's corner to a gate's span or a pin's point
+proc diode_distance {inst target} {
+  lassign [$inst getLocation] x y
+  lassign $target x0 y0 x1 y1
+  return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+
+proc partition_diodes {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set near [expr {5 * [$block getDbUnitsPerMicron]}]
+  set targets [partition_diode_targets]
+
+  # Names go on from the highest in use, so that a rerun names alike
+  set next 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^partition_antenna_(\d+)$} [$inst getName] -> index] && $index >= $next} {
+      set next [expr {$index + 1}]
+    }
+  }
+
+  set served 0
   set moved 0
+  set added 0
+  set removed 0
   foreach inst [$block getInsts] {
     if {![string match partition_antenna_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set nearest ""
-    set distance ""
-    foreach sink [$net getITerms] {
-      set cell [$sink getInst]
-      set master [$cell getMaster]
-      if {![$sink isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
-        continue
-      }
-      lassign [$cell getLocation] sink_x sink_y
-      set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$distance eq "" || $length < $distance} {
-        set nearest $cell
-        set distance $length
-      }
-    }
-    if {$nearest ne "" && $distance > $near} {
-      $inst setLocation {*}[$nearest getLocation]
-      $inst setPlacementStatus PLACED
-      incr moved
+    if {$net eq "NULL" || ![dict exists $targets [$net getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
-  puts "partition antennas moved to their gates: $moved"
+  dict for {name points} $targets {
+    set net [$block findNet $name]
+    set free {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend free [$iterm getInst]
+      }
+    }
+    set wanting {}
+    foreach point $points {
+      set best ""
+      set best_distance ""
+      foreach inst $free {
+        set distance [diode_distance $inst $point]
+        if {$distance <= $near && ($best eq "" || $distance < $best_distance)} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        lappend wanting $point
+      } else {
+        set free [lsearch -all -inline -not -exact $free $best]
+        incr served
+      }
+    }
+    foreach point $wanting {
+      set inst ""
+      foreach candidate $free {
+        if {[string match partition_antenna_* [$candidate getName]]} {
+          set inst $candidate
+          break
+        }
+      }
+      if {$inst eq ""} {
+        set inst [odb::dbInst_create $block $diode partition_antenna_$next]
+        [$inst findITerm A] connect $net
+        incr next
+        incr added
+      } else {
+        set free [lsearch -all -inline -not -exact $free $inst]
+        incr moved
+      }
+      $inst setLocation [lindex $point 2] [lindex $point 1]
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $free {
+      if {[string match partition_antenna_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  puts "partition antennas: [expr {$served + $moved + $added}] gates and pins, $served served in place, $moved diodes moved, $added added, $removed removed"
+}
+
+# Once legal, the nearest diode of each gate and pin on its net
+proc report_partition_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  set largest 0
+  set count 0
+  dict for {name points} [partition_diode_targets] {
+    set diodes {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    foreach point $points {
+      set nearest ""
+      foreach inst $diodes {
+        set distance [diode_distance $inst $point]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      incr count
+      if {$nearest eq "" || $nearest > 5 * $dbu} {
+        incr far
+      }
+      if {$nearest ne "" && $nearest > $largest} {
+        set largest $nearest
+      }
+    }
+  }
+  puts [format "partition antennas placed: %d gates and pins, %d without a diode within 5 um, farthest %.2f um" \
+    $count $far [expr {double($largest) / $dbu}]]
 }
 
 # Detailed routing, then rounds of diodes while check_antennas finds a net.
