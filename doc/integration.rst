@@ -412,16 +412,26 @@ partition in its four places.
 Known weaknesses
 ----------------
 
-- The kit's antenna deck, made stricter so that a driver joined only
-  through a higher metal does not count as a diode, marks two gates inside
-  the partition (so in all four placements, frozen and ECO'd alike) at
-  cumulative Metal2 ratios of 200.3 and 200.4 against 200. The sign-off
-  antenna check passes, and its notes let such ratios stand up to 220
-  (runs/partition-strict-antenna.rst).
-- Diodes stand beside every partition input in the top (224), although
-  the partition's own input diodes protect these nets. Without them the
-  top's incremental route after hold repair ended congested, while a full
-  reroute of the same placement had no overflow, so only the route stage
-  stands in the way (runs/partition-antennas.rst).
+- signoff's antenna check sees a partition only through its abstract, so
+  it can't judge a top net below the layer where a partition's driver joins
+  it. The project's strict antenna check (``make antenna-strict-*``) runs
+  the kit's deck on each whole GDS, made stricter so that a diode or driver
+  counts only from the metal that joins it. The frozen and the ECO'd
+  partition pass it. The top does not yet: the rebuilt top at stage 5_2
+  has three gates above 220 (816.9, 739.9 and 349.3 on Metal4), two of them
+  hold buffers on partition outputs whose diodes the legalizer moved 15 and
+  22 um away (runs/top-partition-diodes.rst). The final top of the flow before
+  this change, built from c5f08d3, had two such gates, at 405 and 353 on
+  Metal3.
+- The top gives every gate that a partition output drives, and every
+  partition input, a diode of its own (544 in all), because the driver
+  inside the partition joins such a net only on the pin layer. The rows
+  beside the pin clusters are full, so the legalizer moves most of these
+  diodes away from their gates, up to about 100 um, and each repair stage
+  moves about 450 of them back beside their gates and routes their nets
+  again (runs/top-partition-diodes.rst). The input diodes were kept
+  although the partition's own input diodes protect these nets, because
+  without them the top's incremental route after hold repair ended
+  congested (runs/partition-antennas.rst).
 - The ECO's rounding module has eight mutants (``rounded[20..23]``) that no
   input can kill.

@@ -333,6 +333,24 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - partition SIGNOFF PASS with ``--release``; its ECO equal to the build folder's, failing only on the rtl tool row under ``--release``; DEFs equal
+   * - `lanes2-bench`_
+     - both benches
+     - ``make lanes2`` (RTL at two lanes)
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 runs pass; with the planted two-lane filter fault 10 fail
+   * - `top-partition-diodes`_
+     - partition, top
+     - partition GDS and sign-off; top stage 5_2, strict antenna deck
+     - +0.034 (partition signoff)
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - partition SIGNOFF PASS (30 passed), strict deck clean on both partitions; top at 5_2: 3 gates above 220 against 4 for the old flow
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -360,3 +378,5 @@ are estimates of what routing and the tree will leave.
 .. _eco-metal-only: eco-metal-only.rst
 .. _top-scan-ports: top-scan-ports.rst
 .. _partition-clean-clone-1.1: partition-clean-clone-1.1.rst
+.. _lanes2-bench: lanes2-bench.rst
+.. _top-partition-diodes: top-partition-diodes.rst

@@ -74,7 +74,7 @@ parasitics at the sign-off corners with 5% OCV.
 | Partition DRC, LVS, antennas | clean | clean | clean |
 | Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | +0.071 ns |
 | Top hold, all corners | 0 | +0.022 ns (fast) | +0.028 ns (fast) |
-| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | clean, as in 1.0 |
+| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | clean, as in 1.0; the strict antenna deck on the whole GDS is not clean (Status) |
 | Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | the same outlines |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | 1.53 (66% routed) |
 | Channels between partitions | at most 40 um | 37.8 um | 37.8 um |
@@ -147,6 +147,20 @@ Open for 1.1:
   four-state, target, share and delta scripts pass on the ECO'd design;
 - the ECO changes Via4 and Metal5 on three rewired nets as well as Metal1 to
   Metal4 and Via1 to Via3;
+- antennas across the partitions' edges, which signoff's check can't see
+  through the abstracts: the kit's antenna deck, made stricter so that a
+  diode or driver counts only from the metal that joins it, marked two hold
+  buffers in the top of c5f08d3 (405 and 353 on Metal3 against 200). The
+  top's flow now gives every gate that a partition output drives, and every
+  partition input, a diode of its own, placed again after each repair, and
+  `make signoff` runs the strict deck on all four layouts. The frozen and the
+  ECO'd partition pass it. The rebuilt top has not reached its final stage:
+  at stage 5_2 it has three gates above 220 (816.9, 739.9 and 349.3 on
+  Metal4) against four for the old flow at the same stage, because the
+  legalizer moves most diodes 15 to 100 um from their gates where the rows
+  beside the pin clusters are full (runs/top-partition-diodes.rst). So the
+  top figures in the 1.1 column above come from the flow before this
+  change, and the new top has no sign-off run yet;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
   applicable in the run that renewed the record), since the ECO'd
   partition's run is not PASS; its pending row follows the rtl row
@@ -167,8 +181,8 @@ the run records:
 
 - eight mutants of the rounding module (`rounded[20..23]`) that no input
   can kill;
-- the 224 top diodes at partition inputs, which the antenna check does not
-  need; without them the top's incremental route after hold repair
+- the top diodes at partition inputs, which signoff's antenna check does
+  not need; without them the top's incremental route after hold repair
   congests, although a full reroute has room (runs/partition-antennas.rst).
   The top's incremental routes now fall back to a full route on overflow;
 - the ECO copy's need for a git checkout.
@@ -186,11 +200,14 @@ to a folder outside the checkout if the databases should outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its gate, both early checks (the top's on the placed partition's views), both floorplan checks, and the ECO's model tests and function checks on its patched copy |
-| `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing and target scripts |
+| `make ci` | the test command: model self-tests, the four-state reset check, signoff's lock, design, bench, mutant and coverage checks at both levels, both benches at two lanes (`make lanes2`), the strict antenna check's self-test, the partition through global placement with its gate, both early checks (the top's on the placed partition's views), both floorplan checks, and the ECO's model tests and function checks on its patched copy |
+| `make signoff` | both levels rebuilt to GDS with the routed partition's views, the whole `signoff run` of each level, then the scan shift, four-state, flat timing, target and strict antenna scripts, and the ECO with its checks |
 | `make signoff SIGNOFF_RELEASE=--release` | the same with the release bars in all four sign-off runs |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures (signoff takes no `--record` with `--release`) |
 | `make handoff` | the hand-off views of the frozen and the ECO'd design in build/handoff, from the routed databases and the sign-off runs' extraction |
+| `make lanes2` | both benches on a copy of the RTL with `LANES = 2`, every run judged by its last line, with the goals of one lane at a 512-cycle period |
+| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (about 6 minutes for a partition, over half an hour for a top) |
+| `make antenna-strict-selftest` | that check on three small layouts made from the kit's cells, failing on the two with an unprotected gate and passing on the one with a diode |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
 | `make eco-function` | signoff's design, bench, mutant and coverage checks on that copy, both levels (also in `make ci`) |
