@@ -131,9 +131,14 @@ What is left
 - The final top of the committed flow, its sign-off run, flat timing and
   the strict check of ``fcg_top`` and ``fcg_top_eco`` were not reached. The
   top was stopped in its repair stages on extracted parasitics.
-- A diode beside its gate needs a free site there. The fix still to be made
-  is room beside the pin clusters at placement, for the hold buffers and
-  the diodes, so that the legalizer keeps each diode within a few um.
+- A diode beside its gate needs a free site there. A trial on the tree
+  stage's database, from a scratch script outside the project, put each
+  diode left farther than 5 um from its gate on the row site right or left
+  of that gate, FIRM, and legalized again, which moved the cells that sat
+  there: 228 gates then had their diode
+  beside them, and 916 other cells moved, 11.3 um on average and 67.4 um at
+  most. That is not part of the flow yet, and it was not routed. Room
+  beside the pin clusters at placement would be the other way.
 - ``partition_diodes`` moves about 450 diodes back beside their gates in
   every repair stage, and the legalizer moves them away again, so their
   nets are routed again each time. Stage 5_3 still routed fewer nets again
