@@ -206,7 +206,7 @@ to a folder outside the checkout if the databases should outlive it.
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures (signoff takes no `--record` with `--release`) |
 | `make handoff` | the hand-off views of the frozen and the ECO'd design in build/handoff, from the routed databases and the sign-off runs' extraction |
 | `make lanes2` | both benches on a copy of the RTL with `LANES = 2`, every run judged by its last line, with the goals of one lane at a 512-cycle period |
-| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (about 6 minutes for a partition, over half an hour for a top) |
+| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (at 4 threads about 15 minutes for a partition and 25 for a top, runs/top-partition-diodes.rst) |
 | `make antenna-strict-selftest` | that check on three small layouts made from the kit's cells, failing on the two with an unprotected gate and passing on the one with a diode |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
