@@ -1,10 +1,11 @@
 Own checks, first runs
 ======================
 
-The project's own checks (``scripts/checks.mk``) were each run once on a good
-input and once on a bad one, to see that they can fail. The first table is
-from runs on placed or scratch data, before any netlist was routed. The runs
-on routed data follow it.
+The project's own checks (``scripts/checks.mk``, ``scripts/lanes.mk`` and
+``scripts/antenna.mk``) were each run once on a good input and once on a bad
+one, to see that they can fail. The first table is from runs on placed or
+scratch data, before any netlist was routed, except its last two rows, which
+were added with 1.1's builds. The runs on routed data follow it.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +32,12 @@ on routed data follow it.
    * - ``check_top_floorplan``
      - ``build/fcg_top/3_place.odb``: all passed
      - a copy with ``u_part2`` in R0: ``u_part2 is R0, expected MY``
+   * - ``lanes2``
+     - the RTL at two lanes: ``LANES2 PASS, 108.0 s``, 19 of 19 runs (runs/lanes2-bench.rst)
+     - ``tests/faults/filter_lanes2_product.patch``: ``LANES2 FAIL: 10 failures``, first ``fcg_top test=workload ... BENCH FAIL 1330 errors``
+   * - ``antenna-strict``
+     - ``build/fcg_partition/final.gds`` and the ECO'd partition's: ``ANTENNA STRICT PASS``; an inverter with a diode joined by Metal1 (self-test ``good``)
+     - self-test ``bad`` (Metal2 plate, no diode): ``ANTENNA STRICT FAIL: 12 items``; ``late`` (diode joined only through Metal2): 14 items, Ant.b_Metal1 among them; the top of c5f08d3 at stage 5_2: ``ANTENNA STRICT FAIL: 34 items`` (runs/top-partition-diodes.rst)
 
 Those first flat-timing runs read each level's SPEF on its own. The timer
 keys a net's parasitics on the top-level net, and the top's SPEF has no leaf
