@@ -128,9 +128,14 @@ PASS``, 845 s and 889 s), so their SRAM inputs need no further diode.
 What is left
 ------------
 
-- The final top of the committed flow, its sign-off run, flat timing and
-  the strict check of ``fcg_top`` and ``fcg_top_eco`` were not reached. The
-  top was stopped in its repair stages on extracted parasitics.
+- The committed flow's top reached its final stage last (flow timing:
+  setup -0.005 ns at slow, hold +0.041 ns at fast). Its ``signoff run``
+  had not ended when the runs were stopped. The ``slack`` check had
+  already failed: ``setup/func/slow_1p08V_125C: -0.005316 ns``, one of 6,199
+  endpoints, ``u_gain.lookup_gain[7]`` to ``u_gain.q_low[22]``, a top path
+  away from the partitions. The 26 other checks that had finished passed.
+  The strict check of the final ``fcg_top`` and ``fcg_top_eco`` GDS, flat
+  timing and the scan and four-state scripts on it did not finish.
 - A diode beside its gate needs a free site there. A trial on the tree
   stage's database, from a scratch script outside the project, put each
   diode left farther than 5 um from its gate on the row site right or left

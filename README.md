@@ -154,13 +154,15 @@ Open for 1.1:
   top's flow now gives every gate that a partition output drives, and every
   partition input, a diode of its own, placed again after each repair, and
   `make signoff` runs the strict deck on all four layouts. The frozen and the
-  ECO'd partition pass it. The rebuilt top has not reached its final stage:
-  at stage 5_2 it has three gates above 220 (816.9, 739.9 and 349.3 on
+  ECO'd partition pass it. The rebuilt top was checked at stage 5_2, where
+  it has three gates above 220 (816.9, 739.9 and 349.3 on
   Metal4) against four for the old flow at the same stage, because the
   legalizer moves most diodes 15 to 100 um from their gates where the rows
   beside the pin clusters are full (runs/top-partition-diodes.rst). So the
   top figures in the 1.1 column above come from the flow before this
-  change, and the new top has no sign-off run yet;
+  change. The rebuilt top's final stage misses setup by 0.005 ns on one
+  top path in its unfinished sign-off run, and its strict check did not
+  finish;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
   applicable in the run that renewed the record), since the ECO'd
   partition's run is not PASS; its pending row follows the rtl row
