@@ -101,6 +101,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/fcg_top/picture.tcl
 # Clock tree and routing
 # The tree is balanced against the partitions' own latency in their slow view.
 TOP_COMMON = flow/fcg_top/setup.tcl $(TOP_SDC)
+TOP_ANTENNAS = flow/fcg_top/antennas.tcl
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
@@ -121,7 +122,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/fcg_top/cts.tcl $(TOP_COMM
 	$(call guarded,PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) $(TOP_STAGE_ENV) \
 		$(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/fcg_top/cts.tcl)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/fcg_top/global_route.tcl $(TOP_COMMON) $(TOP_BUDGET)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/fcg_top/global_route.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,PARTITION_CLOCK=$(abspath $(TOP_BUILD)/partition_clock.txt) $(TOP_STAGE_ENV) \
 		$(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_grt.log flow/fcg_top/global_route.tcl)
 
@@ -144,7 +145,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/extract.tcl
 	$(call guarded,ROUTED_STAGE=5_2_route $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_BUDGET)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_3_eco.log flow/fcg_top/eco.tcl)
 
@@ -152,7 +153,7 @@ $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/fcg_top/extract.tcl $(T
 	$(call guarded,ROUTED_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_BUDGET)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
 
@@ -162,7 +163,7 @@ $(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/fcg_top/extract.tcl $(T
 
 # Slow drivers on the paths short of margin, after the second round
 $(TOP_BUILD)/5_5_size.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/fcg_top/eco_size.tcl \
-		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_BUDGET)
+		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_4_eco ECO_STAGE=5_5_size $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_5_size.log flow/fcg_top/eco_size.tcl)
 
@@ -172,11 +173,11 @@ $(TOP_BUILD)/5_5_size.spef: $(TOP_BUILD)/5_5_size.odb flow/fcg_top/extract.tcl $
 		flow/fcg_top/extract.tcl)
 
 $(TOP_BUILD)/5_6_ports.odb: $(TOP_BUILD)/5_5_size.odb $(TOP_BUILD)/5_5_size.spef flow/fcg_top/eco_ports.tcl \
-		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_BUDGET)
+		flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_5_size ECO_STAGE=5_6_ports $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_6_ports.log flow/fcg_top/eco_ports.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_6_ports.odb flow/fcg_top/final.tcl $(TOP_COMMON)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_6_ports.odb flow/fcg_top/final.tcl $(TOP_COMMON) $(TOP_ANTENNAS)
 	$(call guarded,$(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/fcg_top/final.tcl)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

@@ -1,6 +1,7 @@
 # Timing repair on the routed top, with extracted parasitics
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
@@ -132,11 +133,7 @@ scan_free
 foreach name $held {
   unset_dont_touch [get_cells $name]
 }
-partition_diodes
-global_connect
-detailed_placement
-check_placement -verbose
-report_partition_diodes
+place_partition_diodes
 
 # The wires of each net whose pins changed or moved are taken out, so that
 # the router draws them again.

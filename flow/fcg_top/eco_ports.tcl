@@ -32,6 +32,7 @@
 # No other cell moves, and only the changed cells' nets are routed again.
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/budget.tcl
 source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1

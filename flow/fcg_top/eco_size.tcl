@@ -1,6 +1,7 @@
 # Last repair on the routed top: slow drivers on the paths short of margin
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/budget.tcl
 source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1

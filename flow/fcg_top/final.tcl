@@ -1,6 +1,7 @@
 # Top fill, final database, netlist and timing on extracted wires
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antennas.tcl
 set ::clock_tree_built 1
 open_stage 5_6_ports.odb
 

@@ -1,6 +1,7 @@
 # Top antenna cells at the partitions and global routing
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/budget.tcl
 set ::clock_tree_built 1
 open_stage 4_cts.odb
@@ -10,12 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Partition antennas
 # Diodes beside the gates that partition outputs drive and beside the
-# partition inputs (setup.tcl).
-partition_diodes
-global_connect
-detailed_placement
-check_placement -verbose
-report_partition_diodes
+# partition inputs (antennas.tcl)
+place_partition_diodes
 
 # Global routing
 # Metal2 and Metal3 keep 35% and 40% of their tracks free for pin access in
@@ -33,9 +30,12 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_ite
 # Diodes for the top's own long nets go in on the global routes, ahead of
 # the timing repair, which then sees their load. Each round after detailed
 # routing costs another pass of the router, and this step cuts the nets
-# that fail there from 115 to 68.
+# that fail there from 115 to 68. Diodes that the legalizer took away from
+# their gates are seated beside them again, as the partitions' are.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+global_route -start_incremental
+place_partition_diodes
+end_incremental_route $reports/5_1_congestion_antennas.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_initial
@@ -68,10 +68,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 scan_free
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 global_route -start_incremental
-partition_diodes
-global_connect
-detailed_placement
-report_partition_diodes
+place_partition_diodes
 end_incremental_route $reports/5_1_congestion_repair.rpt
 
 # Second setup pass
