@@ -417,21 +417,23 @@ Known weaknesses
   it. The project's strict antenna check (``make antenna-strict-*``) runs
   the kit's deck on each whole GDS, made stricter so that a diode or driver
   counts only from the metal that joins it. The frozen and the ECO'd
-  partition pass it. The top does not yet: the rebuilt top at stage 5_2
-  has three gates above 220 (816.9, 739.9 and 349.3 on Metal4), two of them
-  hold buffers on partition outputs whose diodes the legalizer moved 15 and
-  22 um away (runs/top-partition-diodes.rst). The final top of the flow before
-  this change, built from c5f08d3, had two such gates, at 405 and 353 on
-  Metal3.
+  partition pass it. The top's final GDS has not passed it yet. The final
+  top of the flow before the diodes were seated had one gate above 220
+  (``hold8168``, 278.4 on Metal3, its diode 72 um away), and the final top
+  built from c5f08d3 had two (405 and 353 on Metal3). The top built with
+  seated diodes passes at stages 5_2 and 5_3, and its final stage has not
+  been checked (runs/top-seated-diodes.rst).
 - The top gives every gate that a partition output drives, and every
   partition input, a diode of its own (544 in all), because the driver
-  inside the partition joins such a net only on the pin layer. The rows
-  beside the pin clusters are full, so the legalizer moves most of these
-  diodes away from their gates, up to about 100 um, and each repair stage
-  moves about 450 of them back beside their gates and routes their nets
-  again (runs/top-partition-diodes.rst). The input diodes were kept
-  although the partition's own input diodes protect these nets, because
-  without them the top's incremental route after hold repair ended
+  inside the partition joins such a net only on the pin layer. Each diode
+  is seated on a free site beside its gate, and the legalizer moves the
+  cells there, about 1,000 at the first call (10 um on average). The same
+  is done for each ``repair_antennas`` diode left far from its gate. In the
+  repair rounds on the routed top this moves routed cells, so stage 5_3
+  routed 1,468 nets again (731 before the change) and took two hours,
+  against under one before (runs/top-seated-diodes.rst). The input diodes were
+  kept although the partition's own input diodes protect these nets,
+  because without them the top's incremental route after hold repair ended
   congested (runs/partition-antennas.rst).
 - The ECO's rounding module has eight mutants (``rounded[20..23]``) that no
   input can kill.

@@ -352,6 +352,16 @@ are estimates of what routing and the tree will leave.
      - 0
      - partition SIGNOFF PASS (30 passed), strict deck clean on both partitions; top at 5_2: 3 gates above 220 against 4 for the old flow
 
+   * - `top-seated-diodes`_
+     - top
+     - stage 5_4 running (5_3 routed and extracted)
+     - -0.222 (5_3, extracted)
+     - -2.023
+     - +0.009
+     - 0
+     - 0
+     - strict deck passes at 5_2 and 5_3 (one gate at 200.2 may stand); the earlier flow's final top: one gate at 278.4
+
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
 .. _eco-lane-rounding: eco-lane-rounding.rst
@@ -380,3 +390,4 @@ are estimates of what routing and the tree will leave.
 .. _partition-clean-clone-1.1: partition-clean-clone-1.1.rst
 .. _lanes2-bench: lanes2-bench.rst
 .. _top-partition-diodes: top-partition-diodes.rst
+.. _top-seated-diodes: top-seated-diodes.rst

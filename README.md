@@ -151,18 +151,20 @@ Open for 1.1:
   through the abstracts: the kit's antenna deck, made stricter so that a
   diode or driver counts only from the metal that joins it, marked two hold
   buffers in the top of c5f08d3 (405 and 353 on Metal3 against 200). The
-  top's flow now gives every gate that a partition output drives, and every
-  partition input, a diode of its own, placed again after each repair, and
-  `make signoff` runs the strict deck on all four layouts. The frozen and the
-  ECO'd partition pass it. The rebuilt top was checked at stage 5_2, where
-  it has three gates above 220 (816.9, 739.9 and 349.3 on
-  Metal4) against four for the old flow at the same stage, because the
-  legalizer moves most diodes 15 to 100 um from their gates where the rows
-  beside the pin clusters are full (runs/top-partition-diodes.rst). So the
-  top figures in the 1.1 column above come from the flow before this
-  change. The rebuilt top's final stage misses setup by 0.005 ns on one
-  top path in its unfinished sign-off run, and its strict check did not
-  finish;
+  top's flow gives every gate that a partition output drives, and every
+  partition input, a diode of its own, and seats each diode on a free site
+  beside its gate, the neighbours moved away, as it does for each diode of
+  `repair_antennas` left far from its gate. `make signoff` runs the strict
+  deck on all four layouts. The frozen and the ECO'd partition pass it. The
+  top built with the seated diodes passes it at stages 5_2 and 5_3 (one gate
+  at 200.2, which may stand), where the flow without seating had three
+  gates above 220 at stage 5_2 and one (278.4 on Metal3) in its final stage
+  (runs/top-seated-diodes.rst). That top has not reached its final stage
+  yet, so its sign-off run, the strict check of its final GDS and of
+  `fcg_top_eco`, flat timing and the scan and four-state scripts on it have
+  not run. The top figures in the 1.1 column above come from
+  the flow before the diode change. The last final top, of the flow without
+  seating, missed setup by 0.005 ns on one top path in signoff;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
   applicable in the run that renewed the record), since the ECO'd
   partition's run is not PASS; its pending row follows the rtl row
@@ -208,7 +210,7 @@ to a folder outside the checkout if the databases should outlive it.
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures (signoff takes no `--record` with `--release`) |
 | `make handoff` | the hand-off views of the frozen and the ECO'd design in build/handoff, from the routed databases and the sign-off runs' extraction |
 | `make lanes2` | both benches on a copy of the RTL with `LANES = 2`, every run judged by its last line, with the goals of one lane at a 512-cycle period |
-| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (at 4 threads about 15 minutes for a partition and 25 for a top, runs/top-partition-diodes.rst) |
+| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (at 4 threads about 15 minutes for a partition and 25 for a top, 22 at 8 threads, runs/top-partition-diodes.rst, runs/top-seated-diodes.rst) |
 | `make antenna-strict-selftest` | that check on three small layouts made from the kit's cells, failing on the two with an unprotected gate and passing on the one with a diode |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
