@@ -354,13 +354,13 @@ are estimates of what routing and the tree will leave.
 
    * - `top-seated-diodes`_
      - top
-     - stage 5_4 running (5_3 routed and extracted)
-     - -0.222 (5_3, extracted)
-     - -2.023
-     - +0.009
+     - stage 5_4 routed and extracted, 5_5 routing
+     - -0.240 (5_4, extracted)
+     - -0.745
+     - +0.042
      - 0
      - 0
-     - strict deck passes at 5_2 and 5_3 (one gate at 200.2 may stand); the earlier flow's final top: one gate at 278.4
+     - strict deck passes at 5_2 and 5_3 (one gate at 200.2 may stand); the earlier flow's final top: one gate at 278.4; 5_4 setup -0.240 against -0.098 before
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst

@@ -155,11 +155,15 @@ same single gate at 200.2 (1067 s, 8 threads).
 What is left
 ------------
 
-- Stage 5_4 was routing when the runs were stopped: it seated 43 of 277
-  ``repair_antennas`` diodes again and routed 820 nets again. Stages 5_5,
-  5_6 and final, the GDS, the top's ``signoff run``, the strict check of the
-  final ``fcg_top`` and ``fcg_top_eco``, flat timing and the scan and
-  four-state scripts on this top have not run.
+- Stage 5_4 seated 43 of 277 ``repair_antennas`` diodes again, routed 820
+  nets again, and ended with no routing violation and no ``check_antennas``
+  net. On extracted parasitics it reads setup -0.240 ns at slow (TNS
+  -0.745 ns) and hold +0.042 ns at fast, where the earlier flow read
+  -0.098 ns at the same stage. Its paths have not been read yet. Stage 5_5
+  (sizing 23 drivers and buffering 17) was routing when the runs were
+  stopped. Stage 5_6, the final stage, the GDS, the top's ``signoff run``,
+  the strict check of the final ``fcg_top`` and ``fcg_top_eco``, flat
+  timing and the scan and four-state scripts on this top have not run.
 - The seated diodes cost routing time in the repair rounds on the routed
   top: 5_3 took two hours, against 53 minutes in the earlier flow. Seating
   only at global routing, or on free sites alone once the top is routed,
@@ -168,3 +172,6 @@ What is left
   0.005316 ns at slow in its ``signoff run`` (``u_gain.lookup_gain[7]`` to
   ``u_gain.q_low[22]``). It stands in signoff/pending until a final top of
   the current flow is judged.
+- The local CI run in a clean clone of the flow change (``.ci/run``, empty
+  ``HOME``) passed in 19 minutes. CI does not route the
+  top, so it does not reach the diode steps.

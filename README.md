@@ -162,8 +162,10 @@ Open for 1.1:
   (runs/top-seated-diodes.rst). That top has not reached its final stage
   yet, so its sign-off run, the strict check of its final GDS and of
   `fcg_top_eco`, flat timing and the scan and four-state scripts on it have
-  not run. The top figures in the 1.1 column above come from
-  the flow before the diode change. The last final top, of the flow without
+  not run. Its stage 5_4 misses setup by 0.240 ns on extracted parasitics
+  ahead of the sizing stage, where the flow before seating missed by
+  0.098 ns. The top figures in the 1.1 column above come from the flow
+  before the diode change. The last final top, of the flow without
   seating, missed setup by 0.005 ns on one top path in signoff;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
   applicable in the run that renewed the record), since the ECO'd
