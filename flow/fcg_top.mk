@@ -7,7 +7,7 @@ PARTITION_BUILD ?= build/fcg_partition
 PARTITION_VIEWS ?= $(PARTITION_BUILD)
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+TOP_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 # Kit Liberty per corner
 TOP_STDCELL_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -145,7 +145,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/fcg_top/extract.tcl
 	$(call guarded,ROUTED_STAGE=5_2_route $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fcg_top/eco.tcl flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_2_route ECO_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_3_eco.log flow/fcg_top/eco.tcl)
 
@@ -153,7 +153,7 @@ $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/fcg_top/extract.tcl $(T
 	$(call guarded,ROUTED_STAGE=5_3_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_extract.log \
 		flow/fcg_top/extract.tcl)
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/fcg_top/eco.tcl flow/fcg_top/eco_common.tcl $(TOP_COMMON) $(TOP_ANTENNAS) $(TOP_BUDGET)
 	$(call guarded,ROUTED_STAGE=5_3_eco ECO_STAGE=5_4_eco $(TOP_STAGE_ENV) $(TOP_OPENROAD) \
 		-log $(TOP_BUILD)/5_4_eco.log flow/fcg_top/eco.tcl)
 

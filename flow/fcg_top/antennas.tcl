@@ -67,13 +67,16 @@ proc diode_rows {targets} {
     dict set rows [$box yMin] [dict create low [$box xMin] high [$box xMax] \
       height [$box dy] orient [$row getOrient] site [[$row getSite] getWidth] taken {}]
   }
+  set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
+  set height [dict get $rows $bottom height]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
       continue
     }
     set box [$inst getBBox]
-    dict for {y row} $rows {
-      if {$y < [$box yMax] && $y + [dict get $row height] > [$box yMin]} {
+    set first [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $height} {
+      if {[dict exists $rows $y]} {
         dict with rows $y {
           lappend taken [list [$box xMin] [$box xMax] [$inst getName]]
         }
@@ -119,7 +122,7 @@ proc free_spot {rows spots width} {
 # A diode goes on the sites nearest its gate, on the gate's own row or the
 # rows above and below it, and a pin's diode on the sites nearest the point
 # in the spine. Each is held FIRM, with its gate, so that the legalizer
-# moves the neighbours instead. Where nothing within 10 sites is free, the
+# moves the neighbours instead. Where nothing within reach is free, the
 # diode is left at the point for the legalizer.
 proc seat_diode {inst point rowsName} {
   upvar $rowsName rows
@@ -142,26 +145,20 @@ proc seat_diode {inst point rowsName} {
       }
     }
   }
-  set spots {}
+  # A diode of a routed stage may be locked.
+  $inst setPlacementStatus PLACED
+  set place {}
   if {$home ne ""} {
-    set height [dict get $rows $home height]
-    set site [dict get $rows $home site]
-    foreach y [list $home [expr {$home + $height}] [expr {$home - $height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      set row_low [dict get $rows $y low]
-      set first [expr {$row_low + ((($x0 - $width - $row_low) / $site) - 10) * $site}]
-      for {set x $first} {$x <= $x1 + 10 * $site} {incr x $site} {
-        set distance [expr {max($x0 - $x, 0, $x - $x1) + abs($y - $y0)}]
-        lappend spots [list $distance $x $y]
-      }
-    }
+    set place [free_spot $rows [diode_spots $rows $home $x0 $y0 $x1 $width 1 10] $width]
   }
-  set place [free_spot $rows $spots $width]
+  # Where those sites are taken, as on a routed top whose cells are locked,
+  # the search goes on to three rows on each side and 40 sites out before
+  # the legalizer takes over.
+  if {$place eq "" && $home ne ""} {
+    set place [free_spot $rows [diode_spots $rows $home $x0 $y0 $x1 $width 3 40] $width]
+  }
   if {$place eq ""} {
     $inst setLocation $x1 $y0
-    $inst setPlacementStatus PLACED
     return
   }
   lassign $place x y
@@ -170,11 +167,31 @@ proc seat_diode {inst point rowsName} {
   }
   $inst setOrient [dict get $rows $y orient]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
   hold_firm $inst
   if {$name ne ""} {
     hold_firm [[ord::get_db_block] findInst $name]
   }
+}
+
+# Sites on the rows within the given number of rows of the home row, and
+# within the given number of sites of the gate's span, each with its distance
+proc diode_spots {rows home x0 y0 x1 width row_reach site_reach} {
+  set height [dict get $rows $home height]
+  set site [dict get $rows $home site]
+  set spots {}
+  for {set step [expr {-$row_reach}]} {$step <= $row_reach} {incr step} {
+    set y [expr {$home + $step * $height}]
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    set row_low [dict get $rows $y low]
+    set first [expr {$row_low + ((($x0 - $width - $row_low) / $site) - $site_reach) * $site}]
+    for {set x $first} {$x <= $x1 + $site_reach * $site} {incr x $site} {
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + abs($y - $y0)}]
+      lappend spots [list $distance $x $y]
+    }
+  }
+  return $spots
 }
 
 proc hold_firm {inst} {

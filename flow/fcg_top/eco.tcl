@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/budget.tcl
+source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1
 set stage $::env(ROUTED_STAGE)
 open_stage $stage.odb
@@ -13,22 +14,8 @@ set block [ord::get_db_block]
 read_routed_parasitics $build/$stage.spef
 report_stage ${stage}_before_repair
 
-# Every net's pins and their places, to find the nets that repair touches
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-set before [net_pins]
+set before [net_pins $block]
+set masters [cell_masters $block]
 global_route -start_incremental
 
 # Far clock sinks
@@ -133,23 +120,12 @@ scan_free
 foreach name $held {
   unset_dont_touch [get_cells $name]
 }
-place_partition_diodes
 
-# The wires of each net whose pins changed or moved are taken out, so that
-# the router draws them again.
-set after [net_pins]
-set rerouted 0
-dict for {name places} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $places} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "nets to route again: $rerouted"
+# Only the cells that the repair added or resized are legalised, and the
+# diodes go on free sites (eco_common.tcl).
+lock_unchanged $block $masters
+place_changed $block
+destroy_changed_wires $block $before
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt
 
 # Detailed routing and antennas, as after global routing

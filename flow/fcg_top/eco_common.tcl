@@ -1,4 +1,4 @@
-# Procedures shared by the top's last repair stages on the routed database
+# Procedures shared by the top's repair stages on the routed database
 
 # The next drive strength of a cell of the kit, or "" where there is none
 proc stronger {master} {
@@ -26,32 +26,71 @@ proc lock_placed {block} {
   }
 }
 
-# Legalises the changed cells, then frees the locked ones again.
+# Each cell's master, to tell the cells that a repair added or resized
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that a repair left as they were are locked, as by lock_placed.
+proc lock_unchanged {block masters} {
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  puts "cells kept in place: $locked"
+}
+
+# Legalises the changed cells, then seats the diodes of the partition nets
+# and of the top's repairs on free sites beside their gates (antennas.tcl),
+# and frees the locked cells again. No unchanged cell moves, so only the
+# nets of changed cells and moved diodes are routed again.
 proc place_changed {block} {
-  detailed_placement
+  place_partition_diodes
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
-  check_placement -verbose
 }
 
-# Every net on a changed cell is routed again. No other cell moves.
-proc destroy_changed_wires {block names} {
-  set rerouted 0
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
+# Every net's pins and their places, to find the nets that a stage touched
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# The wires of each net whose pins changed or moved are taken out, so that
+# the router draws them again.
+proc destroy_changed_wires {block before} {
+  set rerouted 0
+  dict for {name places} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
   puts "nets to route again: $rerouted"
 }

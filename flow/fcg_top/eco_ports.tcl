@@ -143,6 +143,7 @@ dict for {port entry} $paths {
 puts "port paths from partitions: [dict size $paths], short of the slack asked: [dict size $short]"
 
 lock_placed $block
+set before [net_pins $block]
 global_route -start_incremental
 set changed {}
 dict for {port entry} $short {
@@ -203,9 +204,7 @@ dict for {port entry} [port_paths] {
 }
 
 place_changed $block
-report_partition_diodes
-
-destroy_changed_wires $block [dict keys $changed]
+destroy_changed_wires $block $before
 end_incremental_route $reports/$::env(ECO_STAGE)_congestion.rpt
 
 route_with_antennas $::env(ECO_STAGE)

@@ -45,6 +45,7 @@ proc slow_drivers {margin slow_edge} {
 }
 
 lock_placed $block
+set before [net_pins $block]
 operating_mode
 set drivers [slow_drivers 0.1 0.3]
 time_partitions_by_budget $build/partition_clock.txt
@@ -149,9 +150,7 @@ foreach iterm $outputs {
 }
 puts "partition outputs buffered at their pins: $isolated"
 place_changed $block
-report_partition_diodes
-
-destroy_changed_wires $block [dict keys $changed]
+destroy_changed_wires $block $before
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_STAGE)_congestion.rpt
 
 route_with_antennas $::env(ECO_STAGE)

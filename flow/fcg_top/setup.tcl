@@ -1,6 +1,6 @@
 # Session set-up shared by the top stages after placement
 
-set_thread_count 4
+set_thread_count 8
 set build $::env(TOP_BUILD)
 set sdc_file $::env(TOP_SDC)
 set platform $::env(PLATFORM_DIR)
