@@ -143,7 +143,7 @@ dict for {port entry} $paths {
 puts "port paths from partitions: [dict size $paths], short of the slack asked: [dict size $short]"
 
 lock_placed $block
-set before [net_pins $block]
+set placed_pins [net_pins $block]
 global_route -start_incremental
 set changed {}
 dict for {port entry} $short {
@@ -204,7 +204,7 @@ dict for {port entry} [port_paths] {
 }
 
 place_changed $block
-destroy_changed_wires $block $before
+destroy_changed_wires $block $placed_pins
 end_incremental_route $reports/$::env(ECO_STAGE)_congestion.rpt
 
 route_with_antennas $::env(ECO_STAGE)
