@@ -35,21 +35,21 @@ fcg_top,bench_coefficients_per_update,384
 fcg_top,bench_lanes,1
 fcg_top,bench_last_coefficient_cycles,841
 fcg_top,bench_update_period_cycles,1024
-fcg_top,cell_area_um2,361165
+fcg_top,cell_area_um2,360721
 fcg_top,core_area_um2,6.35331e+06
 fcg_top,die_area_um2,6.38086e+06
-fcg_top,excepted_endpoints,354
+fcg_top,excepted_endpoints,356
 fcg_top,exceptions,14
-fcg_top,hold_slack_ns,0.027863
+fcg_top,hold_slack_ns,0.031139
 fcg_top,latency_over_period_cycles,-183
 fcg_top,max_delays_ns,7.14
 fcg_top,period_ns,7.14
-fcg_top,power_mw,140.393
-fcg_top,setup_slack_ns,0.070856
+fcg_top,power_mw,140.023
+fcg_top,setup_slack_ns,0.084768
 fcg_top,synth_cells,11376
-fcg_top,timed_endpoints,13641
+fcg_top,timed_endpoints,13642
 fcg_top,update_period_times_lanes,1024
-fcg_top,wire_length_um,1.44305e+06
+fcg_top,wire_length_um,1.4211e+06
 fcg_top_eco,bench_coefficients_per_update,384
 fcg_top_eco,bench_lanes,1
 fcg_top_eco,bench_last_coefficient_cycles,841
