@@ -136,7 +136,7 @@ partitions', of which 24 mW is SRAM.
      - Run
    * - Block, top sign-off run
      - 141.957
-     - 140.393
+     - 140.023
      - ``power`` of ``fcg_top``
    * - One partition, its own sign-off run
      - 31.876
@@ -156,14 +156,16 @@ partitions', of which 24 mW is SRAM.
      - top run's macro power (1.1); partition run, four times (1.0)
    * - The top's own logic and clock tree
      - 14.5 (141.957 - 127.5)
-     - 12.723 (140.393 - 127.670)
+     - 12.353 (140.023 - 127.670)
      - difference of the two
 
 The 1.0 runs recorded the totals only, so its split inside the partition and
 the top's macro figure are not known from a run; the 1.1 top run's macro
 power equals four times the 1.1 partition run's total; the SRAMs, their activity and the workload are the same
-in 1.1. The figures rest on the partitions' abstract and on the kit's SRAM
-models, so they are estimates.
+in 1.1. The 1.1 column is from the partition's sign-off run in
+runs/partition-clean-clone-1.1.rst and the top's in
+runs/top-final-seated.rst. The figures rest on the partitions' abstract and
+on the kit's SRAM models, so they are estimates.
 
 Clocks
 ------
@@ -301,8 +303,8 @@ side of every partition port has 60% of the period and the partition keeps
 40% (4.284 ns and 2.856 ns of 7.14 ns), counted from the mean clock arrival
 inside the partition. The project's flat timing of the routed netlists with
 every partition's parasitics checks both modes and all four placements, and
-every budget was met, with the least slack 0.100 ns in 1.0 and 0.095 ns in
-1.1 (``make flat-timing``; runs/release-1.0.rst, runs/top-scan-ports.rst).
+every budget was met, with the least slack 0.100 ns in 1.0 and 0.111 ns in
+1.1 (``make flat-timing``; runs/release-1.0.rst, runs/top-final-seated.rst).
 The top's SDC counts its output ports' delays from the register at the mean
 clock arrival of the netlist that it is read with. With the partitions'
 netlists in place that register is one of a partition's, 0.27 ns earlier at
@@ -342,7 +344,7 @@ late and early. The kit's extraction rules are nominal only, so the slow and
 fast parasitics are scaled copies, which the sign-off tool notes. In the
 sign-off run of release 1.0 the top met setup by 0.098 ns at the slow corner
 and hold by 0.022 ns at the fast corner; in the 1.1 build folder's run, by
-0.071 ns and 0.028 ns.
+0.085 ns and 0.031 ns (runs/top-final-seated.rst).
 
 What is estimated
 -----------------
@@ -416,24 +418,20 @@ Known weaknesses
   it can't judge a top net below the layer where a partition's driver joins
   it. The project's strict antenna check (``make antenna-strict-*``) runs
   the kit's deck on each whole GDS, made stricter so that a diode or driver
-  counts only from the metal that joins it. The frozen and the ECO'd
-  partition pass it. The top's final GDS has not passed it yet. The final
-  top of the flow before the diodes were seated had one gate above 220
-  (``hold8168``, 278.4 on Metal3, its diode 72 um away), and the final top
-  built from c5f08d3 had two (405 and 353 on Metal3). The top built with
-  seated diodes passes at stages 5_2 and 5_3, and its final stage has not
-  been checked (runs/top-seated-diodes.rst).
+  counts only from the metal that joins it. It runs in ``make signoff``,
+  not in CI. The frozen and the ECO'd partition and the 1.1 top, frozen and
+  ECO'd, pass it with no item (runs/top-final-seated.rst).
 - The top gives every gate that a partition output drives, and every
   partition input, a diode of its own (544 in all), because the driver
   inside the partition joins such a net only on the pin layer. Each diode
-  is seated on a free site beside its gate, and the legalizer moves the
-  cells there, about 1,000 at the first call (10 um on average). The same
-  is done for each ``repair_antennas`` diode left far from its gate. In the
-  repair rounds on the routed top this moves routed cells, so stage 5_3
-  routed 1,468 nets again (731 before the change) and took two hours,
-  against under one before (runs/top-seated-diodes.rst). The input diodes were
-  kept although the partition's own input diodes protect these nets,
-  because without them the top's incremental route after hold repair ended
-  congested (runs/partition-antennas.rst).
+  is seated on a free site beside its gate. Before detailed routing the
+  legalizer moves the cells that stood there; on the routed top every
+  unchanged cell stays locked and only free sites are taken. The same is
+  done for each ``repair_antennas`` diode left far from its gate. In the
+  final top 7 of the 320 gates have no diode within 5 um (24.8 um at most),
+  where no nearer site was free, and the strict deck passes them. The
+  input diodes were kept although the partition's own input diodes protect
+  these nets, because without them the top's incremental route after hold
+  repair ended congested (runs/partition-antennas.rst).
 - The ECO's rounding module has eight mutants (``rounded[20..23]``) that no
   input can kill.

@@ -361,6 +361,15 @@ are estimates of what routing and the tree will leave.
      - 0
      - 0
      - strict deck passes at 5_2 and 5_3 (one gate at 200.2 may stand); the earlier flow's final top: one gate at 278.4; 5_4 setup -0.240 against -0.098 before
+   * - `top-final-seated`_
+     - partition, top, ECO'd top
+     - both levels from an empty build folder to GDS, sign-off, reassembled ECO top
+     - +0.085 (top signoff)
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - fcg_top SIGNOFF PASS (31 passed), 360,721 um2 of cells; strict deck: no item on the final top or on fcg_top_eco; repair rounds route 31 to 132 nets again, against 1,468
 
 .. _lanes-choice: lanes-choice.rst
 .. _top-sizing-paths: top-sizing-paths.rst
@@ -391,3 +400,4 @@ are estimates of what routing and the tree will leave.
 .. _lanes2-bench: lanes2-bench.rst
 .. _top-partition-diodes: top-partition-diodes.rst
 .. _top-seated-diodes: top-seated-diodes.rst
+.. _top-final-seated: top-final-seated.rst

@@ -54,18 +54,18 @@ fcg_top_eco,bench_coefficients_per_update,384
 fcg_top_eco,bench_lanes,1
 fcg_top_eco,bench_last_coefficient_cycles,841
 fcg_top_eco,bench_update_period_cycles,1024
-fcg_top_eco,cell_area_um2,361165
+fcg_top_eco,cell_area_um2,360721
 fcg_top_eco,core_area_um2,6.35331e+06
 fcg_top_eco,die_area_um2,6.38086e+06
-fcg_top_eco,excepted_endpoints,354
+fcg_top_eco,excepted_endpoints,356
 fcg_top_eco,exceptions,14
-fcg_top_eco,hold_slack_ns,0.027863
+fcg_top_eco,hold_slack_ns,0.031139
 fcg_top_eco,latency_over_period_cycles,-183
 fcg_top_eco,max_delays_ns,7.14
 fcg_top_eco,period_ns,7.14
-fcg_top_eco,power_mw,140.844
-fcg_top_eco,setup_slack_ns,0.070855
+fcg_top_eco,power_mw,140.474
+fcg_top_eco,setup_slack_ns,0.084767
 fcg_top_eco,synth_cells,11376
-fcg_top_eco,timed_endpoints,13641
+fcg_top_eco,timed_endpoints,13642
 fcg_top_eco,update_period_times_lanes,1024
-fcg_top_eco,wire_length_um,1.44305e+06
+fcg_top_eco,wire_length_um,1.4211e+06

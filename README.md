@@ -31,10 +31,14 @@ bars), and the metal-only ECO has been routed, checked and run through
 sign-off, where one check of the ECO'd partition stands open
 (runs/release-1.1-spares.rst, runs/eco-metal-only.rst). A last stage of
 the top's flow then repaired two scan-output budgets that flat timing had
-missed, and the top and the ECO'd top were judged again
-(runs/top-scan-ports.rst). Its release run from
-a clean clone has not been made, so 1.1 is not signed off; the Status
-section lists what is open.
+missed (runs/top-scan-ports.rst). The top now seats a diode beside every
+gate that a partition output drives and beside every partition input,
+because the kit's antenna rule, checked on the whole GDS, failed at such
+gates. The top built that way gave SIGNOFF PASS, and the strict antenna
+deck found no item on it or on the reassembled ECO'd top
+(runs/top-final-seated.rst). The release run of 1.1 from a clean clone has
+not been made, so 1.1 is not signed off. The Status section lists what is
+open.
 
 ## Documents
 
@@ -59,7 +63,8 @@ section lists what is open.
 The 1.0 column comes from the release run of 1.0 (runs/release-1.0.rst): its
 sign-off runs, the benches that they ran, and the own scripts. The 1.1
 column comes from the build folder's runs of 1.1 with spares, without the
-release bars (runs/release-1.1-spares.rst, runs/eco-metal-only.rst); 1.1's
+release bars (runs/release-1.1-spares.rst, runs/eco-metal-only.rst), and its
+top rows from the top with seated diodes (runs/top-final-seated.rst). 1.1's
 release run has not been made. Routed slack is signoff's, on extracted
 parasitics at the sign-off corners with 5% OCV.
 
@@ -72,15 +77,15 @@ parasitics at the sign-off corners with 5% OCV.
 | Partition setup at 7.14 ns, slow corner | 0 | +0.066 ns | +0.034 ns |
 | Partition hold, all corners | 0 | +0.029 ns (fast) | +0.033 ns (fast) |
 | Partition DRC, LVS, antennas | clean | clean | clean |
-| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | +0.071 ns |
-| Top hold, all corners | 0 | +0.022 ns (fast) | +0.028 ns (fast) |
-| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked) | clean, as in 1.0; the strict antenna deck on the whole GDS is not clean (Status) |
+| Top setup at 7.14 ns, slow corner | 0 | +0.098 ns | +0.085 ns |
+| Top hold, all corners | 0 | +0.022 ns (fast) | +0.031 ns (fast) |
+| Top DRC, LVS, antennas | clean | clean, antennas judged into the partitions (partitions as black boxes in LVS, density not checked); the strict antenna deck was not run on this top's GDS | clean, as in 1.0; the strict antenna deck on the whole GDS finds no item, on the frozen and on the ECO'd top |
 | Outline goals at RTL freeze | partition at most 1,434,676 um2, top at most 6,380,857 um2 | 1,434,675 and 6,380,857 um2 | the same outlines |
 | Partition outline aspect at 56% | 1.2 to 1.8 | 1.53 (55.9% at the start, 64% routed) | 1.53 (66% routed) |
 | Channels between partitions | at most 40 um | 37.8 um | 37.8 um |
 | Static IR drop per rail, partition | at most 2.0% | 0.063% | 0.063% |
-| Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | 0.196%, 0.26% with the partition's |
-| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | func setup +0.034 ns, hold +0.028 ns, every budget met (least +0.095 ns, `u_part0` scan output) after the top's stage 5_6_ports (runs/top-scan-ports.rst) |
+| Static IR drop per rail, top | at most 1.0% | 0.21%, 0.27% with the partition's | 0.197%, 0.26% with the partition's |
+| Flat timing, budgets in all four contexts | clean | func setup +0.066 ns, hold +0.022 ns, every budget met (least +0.100 ns), the same on the ECO'd design | func setup +0.034 ns, hold +0.031 ns, every budget met (least +0.111 ns, hold of `u_part2` configuration outputs) |
 | Partition cells (estimate) | about 18,000 | 32,382 after synthesis with LANES = 1 | 32,382 |
 | Top cells (estimate) | about 13,000 | 11,376 after synthesis | 11,376 |
 | ECO (round half to even, saturation) | at most 2% of instances | 368 cells added, none removed, resized or moved, 1.12% of the patched RTL's 32,835 cells; three runs give equal DEFs | metal only: no cell added, removed, resized or moved; 382 changed instances, 1.16% (`make eco-share`); two runs give equal DEFs |
@@ -133,7 +138,18 @@ Release 1.1 is not signed off. Closed in the build folder's runs:
   (by 0.090 and 0.052 ns): the top's new stage 5_6_ports swaps one hold
   delay cell and sizes four port-path buffers, with no cell added or moved;
   the rebuilt top got SIGNOFF PASS (30 passed), and flat timing, scan shift,
-  four-state and targets pass on it (runs/top-scan-ports.rst).
+  four-state and targets pass on it (runs/top-scan-ports.rst);
+- antennas across the partitions' edges, which signoff's check can't see
+  through the abstracts. The top seats a diode on a free site beside each
+  gate that a partition output drives and beside each partition input, and
+  on the routed top it keeps every unchanged cell locked while it does so.
+  Rebuilt from an empty build folder, the top got SIGNOFF PASS (31 passed;
+  setup +0.085 ns, hold +0.031 ns). The kit's antenna deck, made stricter
+  so that a diode or driver counts only from the metal that joins it
+  (`make antenna-strict-*`), found no item on its final GDS or on the
+  reassembled `fcg_top_eco`, and flat timing, scan shift, four-state and
+  targets pass on it (runs/top-final-seated.rst). The frozen and the ECO'd
+  partition, byte for byte the earlier ones, pass the strict deck too.
 
 Open for 1.1:
 
@@ -147,30 +163,10 @@ Open for 1.1:
   four-state, target, share and delta scripts pass on the ECO'd design;
 - the ECO changes Via4 and Metal5 on three rewired nets as well as Metal1 to
   Metal4 and Via1 to Via3;
-- antennas across the partitions' edges, which signoff's check can't see
-  through the abstracts: the kit's antenna deck, made stricter so that a
-  diode or driver counts only from the metal that joins it, marked two hold
-  buffers in the top of c5f08d3 (405 and 353 on Metal3 against 200). The
-  top's flow gives every gate that a partition output drives, and every
-  partition input, a diode of its own, and seats each diode on a free site
-  beside its gate, the neighbours moved away, as it does for each diode of
-  `repair_antennas` left far from its gate. `make signoff` runs the strict
-  deck on all four layouts. The frozen and the ECO'd partition pass it. The
-  top built with the seated diodes passes it at stages 5_2 and 5_3 (one gate
-  at 200.2, which may stand), where the flow without seating had three
-  gates above 220 at stage 5_2 and one (278.4 on Metal3) in its final stage
-  (runs/top-seated-diodes.rst). That top has not reached its final stage
-  yet, so its sign-off run, the strict check of its final GDS and of
-  `fcg_top_eco`, flat timing and the scan and four-state scripts on it have
-  not run. Its stage 5_4 misses setup by 0.240 ns on extracted parasitics
-  ahead of the sizing stage, where the flow before seating missed by
-  0.098 ns. The top figures in the 1.1 column above come from the flow
-  before the diode change. The last final top, of the flow without
-  seating, missed setup by 0.005 ns on one top path in signoff;
 - `fcg_top_eco`: SIGNOFF OPEN (29 passed; open: levels; record not
   applicable in the run that renewed the record), since the ECO'd
   partition's run is not PASS; its pending row follows the rtl row
-  (runs/eco-metal-only.rst, runs/top-scan-ports.rst);
+  (runs/eco-metal-only.rst, runs/top-final-seated.rst);
 - the release run from a clean clone with `--release`, its comparison of
   DEFs with the build folder, and `make handoff` for 1.1. A smaller run of
   the same kind, a clean clone of ed9d712 with the lock beside it, built the
@@ -212,7 +208,7 @@ to a folder outside the checkout if the databases should outlive it.
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing the levels' rows in runs/signoff.csv after a change that moves their figures (signoff takes no `--record` with `--release`) |
 | `make handoff` | the hand-off views of the frozen and the ECO'd design in build/handoff, from the routed databases and the sign-off runs' extraction |
 | `make lanes2` | both benches on a copy of the RTL with `LANES = 2`, every run judged by its last line, with the goals of one lane at a 512-cycle period |
-| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (at 4 threads about 15 minutes for a partition and 25 for a top, 22 at 8 threads, runs/top-partition-diodes.rst, runs/top-seated-diodes.rst) |
+| `make antenna-strict-partition`, `-top`, `-partition-eco`, `-top-eco` | the kit's KLayout antenna deck, made stricter at run time, on each GDS with the metal and gates inside its macros (at 4 threads about 7 minutes for a partition and 13 to 15 for a top, runs/top-final-seated.rst) |
 | `make antenna-strict-selftest` | that check on three small layouts made from the kit's cells, failing on the two with an unprotected gate and passing on the one with a diode |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make eco-source` | the project copied to build/eco/source with the ECO patch applied and its vectors regenerated |
