@@ -25,7 +25,10 @@ Change
   free, ``seat_diode`` goes on to three rows on each side and 40 sites out,
   before it leaves the diode to the legalizer.
 - The top's stages run at eight threads (``setup.tcl`` and the make rules),
-  against four before, and the router's result repeats at that count.
+  against four before. A second run of the detailed-route stage from the
+  same ``5_1_grt.odb``, in a scratch folder, gave a ``5_2_route.odb``
+  byte for byte the first (MD5 5e98334f...). The later stages were run
+  once.
 
 The first run of the port stage routed all 18,661 nets again. Its delay-cell
 loop reused the variable ``before``, which held the net pins taken before
@@ -225,5 +228,6 @@ Not checked or not traced
   would stay where ``repair_antennas`` put it. On this layout those rounds
   found no antenna net and added none.
 - The release run from a clean clone has not been made with this flow.
+  The CI script passed in a clean clone of commit 3c19948 (1059 s).
 
 runs/fcg_top_final_seated.png is the routed top of this record.
